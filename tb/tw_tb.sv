@@ -3131,6 +3131,10 @@ module tw_tb;
 
     // 8: the same after a core reset, arms placed ahead of their tick
     credits_at_walk_end(1);
+
+    // 9: the rounds of 7 after a core reset with one credit a round, each
+    // followed by timers of another queue that have deadlines
+    credits_at_walk_end(0, 1);
   endtask
 
   // =========================================================================
@@ -3148,14 +3152,24 @@ module tw_tb;
   // then deferred onto queue 0 in the cycle that the walker takes a drain of
   // its list, and a timer lost there shows only as a missing event. The
   // settled form starts from a core reset and places every arm before its tick.
-  task automatic credits_at_walk_end(bit settled);
+  //
+  // Single, the rounds start from a core reset and give queue 0 one credit
+  // each, never a second. Each round then arms two timers of queue 3, which
+  // has credits, due at the next tick, with a deadline of 250 cycles from its
+  // synchronized tick, and waits 300 cycles. A queue without credits delays
+  // only its own events (interface datasheet, section 4.1): a younger timer
+  // of queue 0 left at the head of the expiry stage while a drain of its list
+  // runs would wait there for the next credit of queue 0 and hold up the
+  // walker, and shows as a missed deadline on queue 3.
+  task automatic credits_at_walk_end(bit settled, bit single = 0);
     int        base = 0;
     int        arm_base = 0;
     int        offset, arms, gap;
-    string     form = settled ? "placed ahead of the tick" : "due as placed";
+    string     form = single ? "one credit a round" : settled ? "placed ahead of the tick" : "due as placed";
     bit [31:0] watched[$];
+    bit [31:0] probes[$];
 
-    if (settled) begin
+    if (settled || single) begin
       core_reset(10);
       wait_cycles(20);
     end
@@ -3189,13 +3203,25 @@ module tw_tb;
       sched_hold[0] = 0;
       wait_cycles(1);
       sched_hold[0] = 1;
-      wait_cycles(gap - 1);
-      sched_hold[0] = 0;
-      wait_cycles(1);
-      sched_hold[0] = 1;
+      if (!single) begin
+        wait_cycles(gap - 1);
+        sched_hold[0] = 0;
+        wait_cycles(1);
+        sched_hold[0] = 1;
+      end
       wait_commands();
       wait_cycles(16);
+      if (single) begin
+        strict   = 1;
+        deadline = 250;
+        for (int i = 0; i < 2; i++) probes.push_back(push_arm(bank_timer(1, 100 + (2 * r + i) % 400), 32'd2, 3));
+        strict = 0;
+        wait_commands();
+        tick_to(sb.now_ext + 2, 8);
+        wait_cycles(300);
+      end
     end
+    foreach (probes[i]) expect_event(probes[i], "review2: queue-3 timer after a round of one queue-0 credit");
 
     sched_hold[0] = 0;
     sched_hold[2] = 0;
