@@ -1975,6 +1975,39 @@ module tw_tb;
       drain(2000);
     end
 
+    // cascades of one bank's timers, with cancels of far timers of that bank
+    // in every cycle from before the rollover: a chain read refused by a full
+    // write queue is served before new writes enter it, so the mover keeps
+    // its share of the bank (interface datasheet, section 7)
+    for (int bank = 0; bank < 2; bank++) begin
+      longint roll;
+      roll = ((sb.now_ext + 300) / 256 + 1) * 256;
+      for (int i = 0; i < 600; i++) void'(push_arm(bank_timer(bank, i), 32'(roll + 1 + i % 255 - sb.now_ext), i % 16));
+      for (int i = 0; i < 32; i++) void'(push_arm(bank_timer(bank, 900 + i), 32'd3000, i % 16));
+      wait_commands();
+      tick_to(roll - 1, 8);
+      wait_cycles(40);
+      for (int i = 0; i < 1500; i++) push_cancel(bank_timer(bank, 900 + i % 32));
+      wait_cycles(30);
+      void'(plan_tick(cycle + 2));
+      wait_cycles(40);
+      c0 = cycle;
+      read_counter(CNT_CASCADED, v0);
+      wait_cycles(600);
+      read_counter(CNT_CASCADED, v1);
+      c1 = cycle;
+      $display("r3: bank-%0d cascades under bank-%0d cancels: %0d per 1,000 cycles, %0d cancels still offered after the window",
+               bank, bank, per_kcycle(v1 - v0, c1 - c0), cmd_q.size());
+      check_rate($sformatf("cascades of bank-%0d timers under bank-%0d cancels", bank, bank), v1 - v0, c1 - c0, RATE_BANK_MOVE);
+      if (cmd_q.size() == 0)
+        fail($sformatf("bench: the bank-%0d cancels ended inside the cascade window", bank));
+      wait_commands();
+      tick_to(sb.now_ext + 256, 8);
+      drain(10000);
+      cancel_beyond(sb.now_ext);
+      drain(2000);
+    end
+
     // back-to-back re-arms
     for (int i = 0; i < 200; i++) void'(push_arm(3000 + i, 32'd5000, i % 16));
     wait_commands();
