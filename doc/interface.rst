@@ -340,10 +340,15 @@ Outside the mix the rates are lower, and the testbench prints each:
   level's bucket memory.
 * Timer IDs that all fall on one link bank share that bank with the mover: a
   chain read refused by a full write queue is served before new writes enter
-  it, so the bank is shared about evenly. Arms then run at about one every 3
-  cycles (330 per 1,000 cycles) and the mover moves about one timer every 3
-  cycles (330 per 1,000 cycles), and a due slot of 256 timers on that bank is
-  still delivered within its tick of 800 cycles.
+  it, so the bank is shared about evenly. While the mover expires timers of
+  that bank, arms run at about one every 3 cycles (330 per 1,000 cycles) and
+  the mover moves about one timer every 3 cycles (330 per 1,000 cycles), and
+  a due slot of 256 timers on that bank is still delivered within its tick of
+  800 cycles. While it cascades timers of that bank, each move writes up to
+  two link words, and arms and moves run at about one every 4 cycles each
+  (250 and 245 per 1,000 cycles). Cancels of linked timers of one bank write
+  only their context words, and the mover keeps about one move every 3
+  cycles against them (330 per 1,000 cycles).
 * A re-arm of a linked timer unlinks its node with up to seven link accesses
   while the mover pauses, and the mover then runs for at least 8 cycles
   before the next pause, so back-to-back re-arms run at about one every 18

@@ -1834,6 +1834,8 @@ module tw_tb;
   localparam int RATE_ONE_LEVEL = 500;
   localparam int RATE_ONE_BANK  = 330;
   localparam int RATE_BANK_MOVE = 330;
+  localparam int RATE_BANK_CASCADE     = 245;
+  localparam int RATE_BANK_CASCADE_ARM = 250;
   localparam int RATE_REARM     = 55;
   localparam int RATE_TOLERANCE = 90;
 
@@ -2001,6 +2003,41 @@ module tw_tb;
       check_rate($sformatf("cascades of bank-%0d timers under bank-%0d cancels", bank, bank), v1 - v0, c1 - c0, RATE_BANK_MOVE);
       if (cmd_q.size() == 0)
         fail($sformatf("bench: the bank-%0d cancels ended inside the cascade window", bank));
+      wait_commands();
+      tick_to(sb.now_ext + 256, 8);
+      drain(10000);
+      cancel_beyond(sb.now_ext);
+      drain(2000);
+    end
+
+    // cascades of one bank's timers, with arms of idle timers of that bank
+    // offered in every cycle from before the rollover: each cascade move
+    // writes two link words, and the mover and the arms share the bank at
+    // about one every 4 cycles each (interface datasheet, section 7)
+    for (int bank = 0; bank < 2; bank++) begin
+      longint roll, k1;
+      roll = ((sb.now_ext + 300) / 256 + 1) * 256;
+      for (int i = 0; i < 600; i++) void'(push_arm(bank_timer(bank, i), 32'(roll + 1 + i % 255 - sb.now_ext), i % 16));
+      wait_commands();
+      tick_to(roll - 1, 8);
+      wait_cycles(40);
+      for (int i = 0; i < 600; i++) void'(push_arm(bank_timer(bank, 1400 + i), 32'd3000, i % 16));
+      wait_cycles(30);
+      void'(plan_tick(cycle + 2));
+      wait_cycles(40);
+      c0 = cycle;
+      k0 = cmds_taken;
+      read_counter(CNT_CASCADED, v0);
+      wait_cycles(600);
+      read_counter(CNT_CASCADED, v1);
+      k1 = cmds_taken;
+      c1 = cycle;
+      $display("r3: bank-%0d cascades under bank-%0d arms: %0d per 1,000 cycles, arms %0d per 1,000 cycles, %0d arms still offered after the window",
+               bank, bank, per_kcycle(v1 - v0, c1 - c0), per_kcycle(k1 - k0, c1 - c0), cmd_q.size());
+      check_rate($sformatf("cascades of bank-%0d timers under bank-%0d arms", bank, bank), v1 - v0, c1 - c0, RATE_BANK_CASCADE);
+      check_rate($sformatf("bank-%0d arms under a bank-%0d cascade", bank, bank), k1 - k0, c1 - c0, RATE_BANK_CASCADE_ARM);
+      if (cmd_q.size() == 0)
+        fail($sformatf("bench: the bank-%0d arms ended inside the cascade window", bank));
       wait_commands();
       tick_to(sb.now_ext + 256, 8);
       drain(10000);
