@@ -6,9 +6,9 @@
 Design review findings
 =======================
 
-The architecture plan was reviewed before any design work by reviewers who
-had no part in it, working from the requirements and the plan alone. A second
-set of cases came later from a further reading of the plan. Each finding below
+The architecture plan was reviewed before any design work, from the
+requirements and the plan alone. A second set of cases came later from a
+further reading of the plan. Each finding below
 gives the failing case, its severity, the fix in this design (or the reason
 for none), and the testbench run that covers it. Run names are the bench's
 ``+test=`` arguments.
@@ -35,21 +35,21 @@ The table lists the first review's findings as they were raised.
      - Every placement is made against the mover's position ``P``, the last
        tick whose slots have been detached. An insert that finds ``P`` changed
        when it takes the slot lock is placed again.
-     - ``review_r1``
+     - ``r1``
    * - R2
      - Rounding on levels 2 and 3 carries into the next level, and a large
        delay wraps the 32-bit distance.
      - serious
      - 33-bit distance, level chosen again after rounding, refusal of a
        rounded distance of 2^32 or more (``CNT_REFUSED``).
-     - ``review_r2``
+     - ``r2``
    * - R3
      - An arm and a cascade move need five link accesses in two cycles
        against four, and strided IDs fall on one bank.
      - serious
      - Bank = XOR of the twelve ID bits. The sustained mix is stated, and the
        rates outside it are stated and measured.
-     - ``workload``, ``review_r3``
+     - ``workload``, ``r3``
    * - R4
      - A re-arm that waits for the mover blocks the in-order command port for
        a whole slot.
@@ -57,7 +57,7 @@ The table lists the first review's findings as they were raised.
      - The unlink pauses the mover at its next hop boundary, which takes a few
        cycles, so no re-arm waits for a list. The park buffer of the plan is
        not needed and was not built.
-     - ``review_r4``
+     - ``r4``
    * - R5
      - A cascade insert and a re-arm's unlink on one slot rebuild the head
        from a stale bucket copy and lose part of the list.
@@ -65,13 +65,13 @@ The table lists the first review's findings as they were raised.
      - A slot lock held from the bucket read to the bucket write, taken per
        level because each level's bucket memory is single-ported. Unlinks run
        only while the mover is paused.
-     - ``review_r5``
+     - ``r5``
    * - R6
      - Credits returned during a core reset are lost and the wheel stalls.
      - serious
      - Credit counters start at zero and ``evt_link_up`` is low during the core
        reset; the scheduler returns credits only after it rises.
-     - ``review_r6``
+     - ``r6``
    * - R7
      - A cascade that runs into the next tick delays that tick's slot.
      - serious
@@ -79,12 +79,12 @@ The table lists the first review's findings as they were raised.
        alternate cycles, so a cascade never delays a due slot. A moved node is
        placed from its exact due tick against the current ``P`` and expires at
        once if already due.
-     - ``review_r7``
+     - ``r7``
    * - R8
      - One queue without credits stops every queue.
      - minor
      - A due timer whose FIFO is full moves once to its queue's waiting list.
-     - ``review2`` case 2
+     - ``review2`` cases 2 and 9
    * - R9
      - The locked ``cells`` limit is twice the planned size.
      - minor
@@ -114,14 +114,14 @@ the specification and the design, and checked by the run named.
      - Handled: unlinks run one at a time while both mover contexts and the
        expiry stage are idle, and a node that a detached-list register names
        is unlinked through that register.
-     - ``review2`` case 1, ``review_r4``
+     - ``review2`` case 1, ``r4``
    * - 2
      - A queue without credits sends its due timers back to the next tick, so
        the whole wheel falls behind without limit.
      - serious
      - Fixed in the design: a blocked timer moves once to a waiting list of
        its queue and is staged when the FIFO has room.
-     - ``review2`` case 2
+     - ``review2`` cases 2 and 9
    * - 3
      - ``P`` moves before all of a tick's rolled-over slots are detached, so
        new timers join a slot that still holds an old revolution.
@@ -138,14 +138,14 @@ the specification and the design, and checked by the run named.
      - Fixed in the design: every insert compares the position of its
        placement with ``P`` when it takes the slot lock and is placed again if
        ``P`` has moved.
-     - ``review2`` case 4, ``review_r1``
+     - ``review2`` case 4, ``r1``
    * - 5
      - A timer rounded from level 2 into level 3 keeps the level-2 rounding
        and expires up to 65 ms early.
      - serious
      - Fixed in the rule: when the level becomes 3, the original due tick is
        rounded up to a multiple of 65,536.
-     - ``review2`` case 5, ``review_r2``
+     - ``review2`` case 5, ``r2``
    * - 6
      - A reset of the scheduler alone leaves the block with credits for
        entries that no longer exist.
@@ -162,8 +162,8 @@ contexts in alternate cycles, an idle cascade unit draining the walker's next
 level-0 list, a slot lock held per level, re-arms that pause the mover at a
 hop boundary in place of a park buffer, waiting lists per queue, and lazy
 cancel with linked and idle timers. The changed plan and datasheet were
-reviewed again by a reviewer who had no part in them, with the requirements,
-and each case was run on the RTL.
+reviewed again, apart from their writing, against the requirements, and each
+case was run on the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -184,7 +184,8 @@ and each case was run on the RTL.
        its bank, and no new write enters that queue until the read is served
        or the queue runs empty. The same slot now ends 765 cycles after its
        tick.
-     - ``review_r3`` (one-bank rate), reviewer's directed run
+     - ``r3`` (one-bank arm rate, and one-bank cascades under cancels), the
+       review's directed run
    * - 8
      - The cascade unit dropped a cancelled timer at its higher-level
        rollover, before its due tick, so a later cancel counted as idle.
@@ -211,7 +212,7 @@ and each case was run on the RTL.
 
 The command unit's execute stage now hands each arm to an insert stage and
 takes the next command while the slot is locked and written (plan, section
-4.1). The change was reviewed by a reviewer who had no part in it, with the
+4.1). The change was reviewed apart from its writing, with the
 requirements, the plan, the datasheet and the RTL. Each case was worked by hand
 and then run in simulation, on the bench's twelve runs and on directed runs
 with monitors on the insert stage. The table gives the one finding.
@@ -236,7 +237,7 @@ with monitors on the insert stage. The table gives the one finding.
        of its timer completes in the same cycle. The datasheet leaves this
        outcome free, because the cancel is taken after ``now`` has reached
        the due tick (section 3.3), so no bench check can require it.
-     - reviewer's directed run
+     - the review's directed run
 
 These cases came out as the datasheet states, and the bench's runs pass on
 the changed design:
