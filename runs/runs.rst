@@ -157,6 +157,26 @@ overflow and the router's DRC count.
      - 0
      - 100,561
      - 13,104
+   * - s07
+     - ef13c0b (RTL cae009d)
+     - final, sign-off
+     - +60.1
+     - 0.0
+     - +8.1
+     - 51 tracks
+     - 0
+     - 100,561
+     - 13,104
+   * - s08
+     - 8ff57cf (RTL cae009d)
+     - final, sign-off
+     - +60.1
+     - 0.0
+     - +8.1
+     - 51 tracks
+     - 0
+     - 100,561
+     - 13,104
 
 Runs b04 and b07 are trial builds of the back end on RTL that was still
 changing; their timing is the router's own extraction at SS. Run s01 is the
@@ -170,8 +190,11 @@ above its goal.
 
 Records of the runs: ``p01_first_placement.rst``, ``p03_chain_address.rst``,
 ``p05_placed_timing_met.rst``, ``b01_back_end.rst``, ``s01_first_signoff.rst``,
-``p06_insert_stage.rst``, ``s04_grid_and_rules.rst``, ``s05_s06_signoff.rst``. From run s04 on, the
+``p06_insert_stage.rst``, ``s04_grid_and_rules.rst``, ``s05_s06_signoff.rst``,
+``s07_s08_signoff.rst``. From run s04 on, the
 sign-off rows give the sign-off's own figures: worst setup and hold slack
 over all corners and modes, and the DRC deck's judged markers. Overflow is
 the global router's count after its last repair, and detailed routing of
-s06 then ended with no violations.
+s06, s07 and s08 then ended with no violations. Runs s07 and s08 are the
+first to end in SIGNOFF PASS; they changed the bench and the documents only,
+so their layout is that of s06.

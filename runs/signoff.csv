@@ -9,7 +9,7 @@ timer_wheel,bench_one_bank_moved_per_kcycle,334
 timer_wheel,bench_one_level_arm_per_kcycle,501
 timer_wheel,bench_r4_cmd_wait_max_cycles,21
 timer_wheel,bench_r7_slot_after_cascade_cycles,520
-timer_wheel,bench_rearm_per_kcycle,57
+timer_wheel,bench_rearm_per_kcycle,56
 timer_wheel,bench_slot256_cycles,519
 timer_wheel,cell_area_um2,13104.1
 timer_wheel,core_area_um2,64024
