@@ -1,7 +1,7 @@
 # timer_wheel: sign-off limits of the specification
 kind = "block"
 kit = "asap7"
-cells = 100000                 # ceiling: twice the planned 50,000 cells as placed
+cells = 100000                 # ceiling: twice the planned 50,000 cells; the frozen RTL synthesizes to about 72,000
 
 [limits]
 ir_drop_pct = 2                # static drop per rail
@@ -89,3 +89,9 @@ max = 800
 [[goal]]
 figure = "bench_first_event_cycles"    # synchronized tick to the first event of a tick, no contention
 max = 10
+
+# Outline fixed at RTL freeze: 54% utilization of the L-shaped core gives a
+# 264.06 um x 243.00 um bounding box with a 132.30 um x 121.50 um notch.
+[[goal]]
+figure = "die_area_um2"                # bounding box of the L outline
+max = 64167
