@@ -16,6 +16,9 @@ RTL       := $(shell python3 -c "import json; print(' '.join(json.load(open('des
 SDC       := constraints/flow.sdc constraints/func.sdc constraints/shift.sdc
 COMMON    := flow/settings.tcl flow/common.tcl
 
+# The layout scripts read the netlist that make built, also for SYNTH_DIR=elsewhere
+export FLOW_NETLIST = $(SYNTH_DIR)/$(TOP).v
+
 .PHONY: synth floorplan scan pdn place ci-flow check-floorplan test-checks picture layout-picture flow-logs reports clean-flow FORCE
 
 synth:     $(SYNTH_DIR)/$(TOP).v
