@@ -13,6 +13,9 @@ SYNTH_RUN    = THREADS=$(THREADS) $(SYNTH) $(SYNTH_SCRIPT)
 PNR          = laypnr
 PNR_RUN      = PNR_HOOKS=tools/pnr_hooks.tcl $(PNR) -threads $(THREADS) -no_splash -exit
 
+# Own layout checks that the router runs as written for OpenROAD
+CHECK_RUN    = $(PNR) -threads $(THREADS) -no_splash -exit
+
 # Simulation and equivalence
 SIM          = poppy
 SIM_RUN      = $(SIM) sim
