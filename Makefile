@@ -96,7 +96,7 @@ flow-logs: reports
 	esac
 
 check-floorplan: $(FLOW_DIR)/place.def $(FLOW_DIR)/pdn.def
-	CHECK_DEF=$< CHECK_FROZEN_DEF=$(FLOW_DIR)/pdn.def openroad -exit -no_splash checks/floorplan_check.tcl 2>&1 | grep -v "^\[INFO ODB" | tee $(FLOW_DIR)/floorplan_check.log
+	CHECK_DEF=$< CHECK_FROZEN_DEF=$(FLOW_DIR)/pdn.def $(CHECK_RUN) checks/floorplan_check.tcl 2>&1 | grep -v "^\[INFO ODB" | tee $(FLOW_DIR)/floorplan_check.log
 
 # Each case breaks one thing in a copy of the placed DEF or of the func
 # constraints; the check must fail on exactly the item the case names.
@@ -110,7 +110,7 @@ test-checks: $(FLOW_DIR)/place.def $(FLOW_DIR)/pdn.def
 	        *.def) def=$(FLOW_DIR)/cases/$$name; sed -f $$case $(FLOW_DIR)/place.def > $$def ;; \
 	        *.sdc) sdc=$(FLOW_DIR)/cases/$$name; sed -f $$case constraints/func.sdc > $$sdc ;; \
 	    esac; \
-	    if CHECK_DEF=$$def CHECK_FROZEN_DEF=$(FLOW_DIR)/pdn.def CHECK_SDC="$$sdc" openroad -exit -no_splash checks/floorplan_check.tcl > $(FLOW_DIR)/cases/$$name.log 2>&1; then \
+	    if CHECK_DEF=$$def CHECK_FROZEN_DEF=$(FLOW_DIR)/pdn.def CHECK_SDC="$$sdc" $(CHECK_RUN) checks/floorplan_check.tcl > $(FLOW_DIR)/cases/$$name.log 2>&1; then \
 	        echo "test-checks: $$name passed the check, expected a failure of $$item"; exit 1; \
 	    fi; \
 	    if ! grep -q "^FAIL $$item " $(FLOW_DIR)/cases/$$name.log; then \
@@ -216,17 +216,17 @@ $(VIEW_DIR)/$(TOP).spef: $(FLOW_DIR)/final.odb
 # Back-end checks
 # ============================================================================
 check-trunk: $(FLOW_DIR)/final.def
-	CHECK_DEF=$< openroad -exit -no_splash checks/trunk_layers.tcl 2>&1 | grep -v "^\[INFO ODB" | tee $(FLOW_DIR)/trunk_layers.log
+	CHECK_DEF=$< $(CHECK_RUN) checks/trunk_layers.tcl 2>&1 | grep -v "^\[INFO ODB" | tee $(FLOW_DIR)/trunk_layers.log
 
 check-clock-slew: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.spef
-	CHECK_DEF=$< CHECK_SPEF=$(FLOW_DIR)/final.spef openroad -exit -no_splash checks/clock_slew.tcl 2>&1 \
+	CHECK_DEF=$< CHECK_SPEF=$(FLOW_DIR)/final.spef CHECK_SHELL="$(CHECK_RUN)" $(CHECK_RUN) checks/clock_slew.tcl 2>&1 \
 	    | grep -v "^\[INFO ODB" | tee $(FLOW_DIR)/clock_slew.log
 
 check-vt: $(FLOW_DIR)/final.v
 	python3 flow/vt_share.py $<
 
 check-utilization: $(FLOW_DIR)/final.def
-	UTIL_DEF=$< openroad -exit -no_splash flow/utilization.tcl 2>&1 | grep "^utilization"
+	UTIL_DEF=$< $(CHECK_RUN) flow/utilization.tcl 2>&1 | grep "^utilization"
 
 # Bad inputs in tests/cases/backend: a clk port wire net moved down to M3,
 # and the smallest buffer at the head of the clk tree. Each check must fail
@@ -234,13 +234,13 @@ check-utilization: $(FLOW_DIR)/final.def
 test-backend-checks: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.spef
 	@mkdir -p $(CASES_DIR)
 	sed -f tests/cases/backend/trunk_on_m3.sed $(FLOW_DIR)/final.def > $(CASES_DIR)/trunk_on_m3.def
-	@if CHECK_DEF=$(CASES_DIR)/trunk_on_m3.def openroad -exit -no_splash checks/trunk_layers.tcl > $(CASES_DIR)/trunk_on_m3.log 2>&1; then \
+	@if CHECK_DEF=$(CASES_DIR)/trunk_on_m3.def $(CHECK_RUN) checks/trunk_layers.tcl > $(CASES_DIR)/trunk_on_m3.log 2>&1; then \
 	    echo "test-backend-checks: trunk_on_m3 passed the trunk check"; exit 1; fi
 	@grep "^FAIL trunk_layers .* M3 " $(CASES_DIR)/trunk_on_m3.log | cut -c1-200 \
 	    && echo "test-backend-checks: trunk_on_m3 fails as expected"
 	@if CHECK_DEF=$(FLOW_DIR)/final.def CHECK_SPEF=$(FLOW_DIR)/final.spef CHECK_CORNER=SS CHECK_MODE=func \
 	    CHECK_EDIT=tests/cases/backend/weak_clock_driver.tcl \
-	    openroad -exit -no_splash checks/clock_slew.tcl > $(CASES_DIR)/weak_clock_driver.log 2>&1; then \
+	    $(CHECK_RUN) checks/clock_slew.tcl > $(CASES_DIR)/weak_clock_driver.log 2>&1; then \
 	    echo "test-backend-checks: weak_clock_driver passed the clock slew check"; exit 1; fi
 	@grep "^FAIL SS func .* over" $(CASES_DIR)/weak_clock_driver.log | cut -c1-200 \
 	    && echo "test-backend-checks: weak_clock_driver fails as expected"
@@ -261,5 +261,5 @@ signoff:
 	exit $$status
 
 check-floorplan-final: $(FLOW_DIR)/final.def $(FLOW_DIR)/pdn.def
-	CHECK_DEF=$< CHECK_FROZEN_DEF=$(FLOW_DIR)/pdn.def openroad -exit -no_splash checks/floorplan_check.tcl 2>&1 \
+	CHECK_DEF=$< CHECK_FROZEN_DEF=$(FLOW_DIR)/pdn.def $(CHECK_RUN) checks/floorplan_check.tcl 2>&1 \
 	    | grep -v "^\[INFO ODB" | tee $(FLOW_DIR)/floorplan_check_final.log

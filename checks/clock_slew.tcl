@@ -1,10 +1,10 @@
 # ----------------------------------------------------------------------------
 # clock_slew.tcl  Slew at every pin of the clock trees, all corners and modes
 # ----------------------------------------------------------------------------
-# openroad -exit checks/clock_slew.tcl, with CHECK_DEF and CHECK_SPEF. Without
-# CHECK_CORNER and CHECK_MODE it runs itself once for each corner and mode
-# and fails if any run fails. CHECK_EDIT names a script that changes the
-# design before timing, for the failure cases. Exits 1 on any failure.
+# Run with CHECK_DEF and CHECK_SPEF set. Without CHECK_CORNER and CHECK_MODE
+# it runs itself once for each corner and mode and fails if any run fails.
+# CHECK_EDIT names a script that changes the design before timing, for the
+# failure cases. Exits 1 on any failure.
 
 set root [file dirname [file dirname [file normalize [info script]]]]
 set limit_ps 50.0
@@ -15,13 +15,15 @@ set modes   {func shift}
 # All corners and modes
 # ============================================================================
 if {![info exists ::env(CHECK_CORNER)]} {
-    # The six runs go side by side, each in a session of its own
+    # The six runs go side by side, each in a session of its own, in the
+    # tool that CHECK_SHELL names
+    set shell [expr {[info exists ::env(CHECK_SHELL)] ? $::env(CHECK_SHELL) : "openroad -exit -no_splash"}]
     set runs {}
     foreach corner $corners {
         foreach mode $modes {
             set ::env(CHECK_CORNER) $corner
             set ::env(CHECK_MODE) $mode
-            lappend runs [list $corner $mode [open "|openroad -exit -no_splash [info script] 2>@1" r]]
+            lappend runs [list $corner $mode [open "|$shell [info script] 2>@1" r]]
         }
     }
     unset ::env(CHECK_CORNER) ::env(CHECK_MODE)

@@ -51,12 +51,20 @@ proc run_checks {} {
     set die [$block getDieArea]
     set width  [um [$die xMax]]
     set height [um [$die yMax]]
+    # getPoints gives a point vector in OpenROAD and {x y} pairs in the router
     set points [[$block getDieAreaPolygon] getPoints]
+    if {![catch {$points size} count]} {
+        set pairs {}
+        for {set i 0} {$i < $count} {incr i} {
+            lappend pairs [list [[$points get $i] getX] [[$points get $i] getY]]
+        }
+        set points $pairs
+    }
     set xs {}
     set ys {}
-    for {set i 0} {$i < [$points size]} {incr i} {
-        lappend xs [um [[$points get $i] getX]]
-        lappend ys [um [[$points get $i] getY]]
+    foreach point $points {
+        lappend xs [um [lindex $point 0]]
+        lappend ys [um [lindex $point 1]]
     }
     set inner_x [lsort -real -unique $xs]
     set inner_y [lsort -real -unique $ys]
@@ -66,8 +74,8 @@ proc run_checks {} {
     set notch_ok 0
     if {$is_l} {
         # The reflex corner must sit at (leg_w, leg_h) with the notch at the north-east
-        for {set i 0} {$i < [$points size]} {incr i} {
-            if {abs([um [[$points get $i] getX]] - $leg_w) < 1e-3 && abs([um [[$points get $i] getY]] - $leg_h) < 1e-3} {
+        foreach x $xs y $ys {
+            if {abs($x - $leg_w) < 1e-3 && abs($y - $leg_h) < 1e-3} {
                 set notch_ok 1
             }
         }

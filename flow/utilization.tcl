@@ -4,14 +4,22 @@
 # Cells, taps and macros over the area of the L. The core follows the die
 # but for one row along the notch, which is left in (0.1% of the area).
 
+# getPoints gives a point vector in OpenROAD and {x y} pairs in the router
 proc polygon_area {polygon} {
     set points [$polygon getPoints]
+    if {![catch {$points size} count]} {
+        set pairs {}
+        for {set i 0} {$i < $count} {incr i} {
+            lappend pairs [list [[$points get $i] getX] [[$points get $i] getY]]
+        }
+        set points $pairs
+    }
+    set count [llength $points]
     set area 0.0
-    set count [$points size]
     for {set i 0} {$i < $count} {incr i} {
-        set a [$points get $i]
-        set b [$points get [expr {($i + 1) % $count}]]
-        set area [expr {$area + double([$a getX]) * [$b getY] - double([$b getX]) * [$a getY]}]
+        lassign [lindex $points $i] ax ay
+        lassign [lindex $points [expr {($i + 1) % $count}]] bx by
+        set area [expr {$area + double($ax) * $by - double($bx) * $ay}]
     }
     expr {abs($area) / 2.0}
 }
