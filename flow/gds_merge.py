@@ -38,6 +38,10 @@ options = technology.load_layout_options
 options.lefdef_config.lef_files = [os.path.join(platform_dir, "lef", name) for name in lef_files]
 options.lefdef_config.read_lef_with_def = False
 
+# The macros' placement halos are no layout. Streamed, they land on layer
+# 31/0 and reach 2 um past the die where a memory stands at its edge.
+options.lefdef_config.produce_placement_blockages = False
+
 layout = pya.Layout()
 layout.read(def_path, options)
 top = layout.top_cell()

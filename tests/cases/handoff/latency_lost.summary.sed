@@ -1,0 +1,3 @@
+# expect timing
+# The clock latency records of every session dropped
+/^latency	/d
