@@ -277,7 +277,7 @@ inner corner of the L, between the two notch edges that carry the event and
 credit ports. The register file and the tick synchronizer sit by the south
 edge with the AXI, tick, clock, reset and scan pins.
 
-Signals route on M1 to M7. The clock root sits at the centre of the L, and
+Signals route on M2 to M7. The clock root sits at the centre of the L, and
 the trunk from the root to the last buffer above the leaves routes on M6 and
 M7.
 
@@ -329,6 +329,126 @@ to M9 through two-cut stacks, whose 0.132 um M7 pads are no even multiple
 of the M7 minimum width. The memories draw 3 mW (2048x39) and 1 mW (256x32)
 each in the IR analysis.
 
+6.3 Placement and routing
+-------------------------
+
+Cells are placed at a target density of 0.55. After timing-driven sizing the
+cells need 0.47 of the free core area, so the placer can still spread
+clusters with many wires per cell, such as the bitmap unit. A soft placement
+blockage covers the channel between the two link banks. Without it the
+placer fills the channel with busy vector logic, which has no pins on the
+link banks, and its wires run the length of the channel. The blockage binds
+global placement only, so repair and clock tree buffers may still stand in
+the channel. The channel between the context banks keeps its cells, which
+are the arbiter, expiry and event stage logic that the context banks serve.
+
+Global routing keeps part of each layer's free tracks back for the detailed
+router. The reserve is largest on M2 and M3, where the detailed router makes
+its pin access. In run s08, 6,924 of its 7,318 first-pass violations lay on
+M2, V2 and M3, and 134 on M6, V6 and M7. The table lists the reserves.
+
+=====  =======  =========================================
+Layer  Reserve  Main use
+=====  =======  =========================================
+M2     25%      cell pin access, rails
+M3     25%      cell pin access
+M4     20%      memory pins, west and east port pins
+M5     20%      memory straps, south and north port pins
+M6     15%      long horizontal wires, clock trunk
+M7     15%      long vertical wires, clock trunk
+=====  =======  =========================================
+
+Under every M9 strap each rail takes a via stack to the strap, one every
+0.54 um along it. The global router's gcells are 0.57 um wide, so the column
+of gcells that holds a strap's stacks keeps fewer tracks on every layer than
+the columns beside it. All the overflow of s08 but three edges stood in
+such columns (section 6.4), and so did every edge that the later runs left
+after repair.
+
+6.4 Global-route overflow
+-------------------------
+
+Runs s06 to s08 ended global routing with 51 tracks of overflow on 51 gcell
+edges (49 after the repair's incremental route), while detailed routing was
+clean. Every such edge was one or two tracks over its reduced capacity and
+still had free tracks. The table gives the overflow of s08 by layer.
+
+=====  ==========  ================
+Layer  Direction   Edges over (s08)
+=====  ==========  ================
+M2     horizontal  5
+M3     vertical    3
+M4     horizontal  18
+M6     horizontal  25
+=====  ==========  ================
+
+The router's congestion report of s08 names 45 gcells. Of these, 42 stood
+between y = 20 and 37 um in the stack columns of five M9 straps (x = 164.7,
+175.5, 180.9, 186.3 and 191.7 um), 30 of them under the strap at 180.9 um,
+and the tightest area was (179.0, 26.2) to (181.3, 28.5) um, 101% full. The
+other three lay over the south-west corner of context bank 1, whose address
+and control pins sit there. No overflow stood in the memory channels, at the
+port pins or at the notch corner.
+
+These columns cross the bitmap unit, which the placer had packed at its
+target density of 0.60 between x = 157 and 203 um and y = 12 and 50 um. All
+517 nets on the overflowing edges are logic nets of that unit, and none
+reaches a memory or a port. The longest run 40 to 50 um from east to west.
+They carry the occupancy bits of levels 1 and 2, rebuffered to fanouts of 8
+to 10, into the six probes and the next-due search. In the stack columns the
+global router had 3.1 tracks of M6 in use against 5.2 in the columns beside
+them, and put the other wires on M2 (7.7 tracks against 5.8) and M4, which
+then overflowed. The cause is therefore the wiring density of the bitmap
+unit at the placer's target density, where the stacks under the straps take
+their share of the tracks.
+
+The placement target density was lowered from 0.60 to 0.55, which spreads
+the bitmap unit over more rows, the reserves above M3 were lowered (section
+6.3), and the link channel was closed to global placement. At 0.55 with the
+old reserves (run b08) six edges were left, one track over each, and the
+three still left after repair stood in stack columns in the bitmap unit and
+below the notch. The route stage's global route, repeated on the placement
+of b08 with the new reserves, left four edges, all in the stack column at
+x = 29.7 um in the middle of the link channel, which the busy vector logic
+filled to y = 176 um. Run b09 placed at 0.50 instead of closing the channel.
+It left two edges, and the buffers on its longer wires took the placed
+utilization to 59.2%, over the limit of 59%. Run b10, the layout of the
+present settings, left the link channel to the memory wiring and ended
+global routing with no overflow.
+
+The grid was left as it is. Narrower stacks under the straps would return
+the lost tracks, but they would need the grid's DRC and IR sign-off again.
+The table compares the runs. Overflow is counted in gcell edges at the end
+of the first global route and after the repair's incremental route, and the
+router's timing is its own on the final database with its extracted
+parasitics, in the func mode, one corner per session.
+
+====================================  =======  =======  ===========  ===========
+Figure                                s08      b08      b09          b10
+====================================  =======  =======  ===========  ===========
+Placement target density              0.60     0.55     0.50         0.55
+Link channel                          open     open     open         closed
+Route reserve                         25%      25%      section 6.3  section 6.3
+Overflow, first global route (edges)  51       6        2            0
+Overflow after repair (edges)         49       3        1            0
+Tightest gcell area                   101%     95%      92%          93%
+Detailed-route violations             0        0        0            0
+Setup WNS at SS (ps)                  +54.0    +96.7    +31.7        +55.1
+Setup WNS at FF (ps)                  +347.3   +344.6   +354.1       +363.6
+Hold WNS at SS (ps)                   +36.3    +36.6    +40.1        +42.3
+Hold WNS at FF (ps)                   +6.9     +11.8    +10.6        +10.4
+Sign-off setup WNS (ps)               +60.1    +102.8   +40.1        +68.7
+Sign-off hold WNS (ps)                +8.1     +10.3    +10.1        +10.0
+Placed cells                          100,561  100,928  102,550      100,433
+Cell area (um2)                       13,104   13,141   13,388       13,250
+Cells, taps and macros in the L       58.64%   58.72%   59.23%       58.95%
+====================================  =======  =======  ===========  ===========
+
+Against s08, b10 gains 9 ps of setup slack at SS at sign-off, and its
+cells take 146 um2 more, 0.3 points of the L. The sign-off's slack and
+electrical checks were run on b08, b09 and b10. Its DRC, IR and antenna
+checks were not run on them.
+
 7. Timing budgets
 =================
 
@@ -345,3 +465,64 @@ check and the address multiplexer to the other or the same bank; and the
 256-bit next-due search is split over two pipeline stages. The command port
 has 625 ps outside the block, so its inputs go straight into flops. The event
 and credit ports have 440 ps and are registered at the notch.
+
+7.1 Hold margins
+----------------
+
+Hold is repaired at SS and FF together. After the clock tree and again on
+global routes, repair aims at 15 ps of hold slack on every path, and the
+ECO round on extracted wires repairs any path left below 0 ps. In run s08
+the global routes kept 15.0 ps everywhere, extraction took 8.1 ps from the
+worst path (6.9 ps left in the router's extraction), and the sign-off read
+8.1 ps at FF.
+
+A top that reads a block flat times hold inside it 4 to 6 ps worse than the
+block alone, as the sign-off tool's notes on closing ASAP7 blocks of
+20,000 cells and more state (``signoff help closing``). The worst path of s08 at FF
+starts at an input port, so the layout gives every clocked port a hold
+margin of 6 ps, the larger figure, on top of the 15 ps. The flow's
+constraints take each port's minimum input and output delay 6 ps earlier
+than ``func.sdc`` (``port_hold_margin`` in the flow settings). Repair then
+aims at 21 ps on port paths on global routes, and the ECO round repairs any
+port path left below 6 ps after extraction. ``scan_en`` and ``scan_mode``
+are held constant in both sign-off modes and get no margin. Register paths
+keep the 15 ps aim, and at FF they end at 10 ps or more, which also covers
+the flat read.
+
+The worst hold paths were found on the final database with its extracted
+parasitics, one corner per session, with each mode's own constraints. The
+table gives the worst path of each mode and corner in s08 and in b10, the
+layout of the present settings. Register names leave out the synthesis
+suffix, and a path that ends on ``SI`` is a scan shift path between two
+registers.
+
+=====  ======  ===  =====================================  ========================================  ==========  ==========
+Mode   Corner  Run  Start                                  End                                       Class       Slack (ps)
+=====  ======  ===  =====================================  ========================================  ==========  ==========
+func   SS      s08  ``u_walker.position[8]``               ``u_walker.position[2]`` SI               register    +36.3
+func   SS      b10  ``u_cascade.s3_sum[67]``               ``u_cascade.s1_due[9]`` SI                register    +42.3
+func   FF      s08  ``axi_wdata[17]``                      ``u_regfile.u_axi.req_wdata[17]``         input port  +6.9
+func   FF      b10  ``u_busy.g_group[55].group_bits[24]``  ``u_busy.g_group[47].group_bits[54]`` SI  register    +10.4
+shift  SS      s08  ``u_walker.position[8]``               ``u_walker.position[2]`` SI               register    +36.3
+shift  SS      b10  ``u_cascade.s3_sum[67]``               ``u_cascade.s1_due[9]`` SI                register    +42.3
+shift  FF      s08  ``axi_wdata[17]``                      ``u_regfile.u_axi.req_wdata[17]``         input port  +6.9
+shift  FF      b10  ``u_busy.g_group[55].group_bits[24]``  ``u_busy.g_group[47].group_bits[54]`` SI  register    +10.4
+=====  ======  ===  =====================================  ========================================  ==========  ==========
+
+Both modes reach the same worst paths, because the scan flops check hold on
+``D`` and ``SI`` whatever ``scan_en`` holds. The table gives the worst path
+of each class at FF, where every class is tightest.
+
+==============  =================================================================================  ========  ========
+Class           Worst path in b10                                                                  s08 (ps)  b10 (ps)
+==============  =================================================================================  ========  ========
+Input port      ``scan_in[7]`` to ``u_regfile.u_axi.req_word[4]`` SI                               +6.9      +16.1
+Output port     ``u_regfile.u_axi.axi_rdata[23]`` to ``axi_rdata[23]``                             +34.7     +45.8
+Memory input    ``u_arbiter.cq_id[1][21]`` to ``addr_in[8]`` of context bank 1                     +19.7     +16.5
+Register        ``u_regfile.u_axi.req_wdata[0]`` to ``u_regfile.error[0]``                         +15.8     +11.9
+Register, scan  ``u_busy.g_group[55].group_bits[24]`` to ``u_busy.g_group[47].group_bits[54]`` SI  +11.2     +10.4
+==============  =================================================================================  ========  ========
+
+The sign-off's slack check read +10.0 ps of hold at FF on b10, on the same
+busy vector scan path, against +8.1 ps on the input port path of s08.
+

@@ -166,6 +166,17 @@ foreach inst [concat $banks $buckets] {
         [expr {[$box xMax] + $h}] [expr {[$box yMax] + $h}]
 }
 
+# Link channel
+# Without this the global placer fills the channel with busy vector logic,
+# which has no pins on the link banks, and its wires then run the channel's
+# length through the columns under the M9 straps. Being soft, the blockage
+# still takes repair and tree buffers.
+set west [[lindex $link_banks 0] getBBox]
+set east [[lindex $link_banks 1] getBBox]
+set channel [odb::dbBlockage_create $block [expr {[$west xMax] + $h}] [$west yMin] \
+    [expr {[$east xMin] - $h}] [$west yMax]]
+$channel setSoft
+
 # ============================================================================
 # Pins
 # ============================================================================

@@ -130,7 +130,11 @@ set supply_rc       {M8 8.4e-3 M9 8.9e-3}
 # ============================================================================
 # Placement
 # ============================================================================
-set place_density   0.60
+# The bitmap unit's wiring overflowed global routing at 0.60, in the columns
+# under the M9 straps, where the rail via stacks leave fewer tracks. At 0.55
+# it spreads over more rows. At 0.50 the buffers on the longer wires took
+# the placed utilization past its limit.
+set place_density   0.55
 set place_seed      1
 
 # ============================================================================
@@ -150,14 +154,18 @@ set memory_clock_cell  BUFx16f_ASAP7_75t_L
 set clock_trunk_ndr   clock_trunk
 set clock_trunk_rule  {spacing *2 width *2}
 
-# Repair aims, in ps
+# Repair aims, in ps. Port paths keep port_hold_margin on top of hold_margin
+# (flow.sdc), for the hold that a flat read at the top loses.
 set setup_margin      10
 set hold_margin       15
+set port_hold_margin  6
 
 # ============================================================================
 # Routing
 # ============================================================================
-set route_adjustment  {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+# Share of each layer's free tracks kept back for the detailed router. Its
+# pin access and vias crowd M2 and M3, which keep the most.
+set route_adjustment  {M2 0.25 M3 0.25 M4 0.20 M5 0.20 M6 0.15 M7 0.15}
 set route_setup_margin 5
 # Worst slack, setup or hold, below which detailed routing does not start
 set route_least_slack -20
