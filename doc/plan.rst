@@ -111,6 +111,18 @@ the inserters) and three clear ports. The table's unit sizes come from the
 first full RTL; the later throughput work (second holding pairs, insert
 stage, deeper cascade pipeline) added about 6,000 cells.
 
+Layout adds about 28,000 cells more. Timing-driven placement keeps about
+23,600 buffers, most of them on the wide fan-outs of the busy vector and
+the bitmap unit, hold repair adds about 4,800 delay cells, most of them on
+scan shift paths, and the clock tree, port buffers and setup repair add
+about 2,700. Placement and repair remove about 3,000 synthesized cells. The
+planned size is therefore 72,000 cells after synthesis and 100,000 placed,
+taps and fill aside. The record of the final sign-off run gives the placed
+count by kind, from ``make cell-census``. ``STAGE_DEPTH`` stays at 2, as the
+sizing rule of section 2.1 chose it. The sign-off's size check judges the
+synthesized netlist, 70,976 cells without buffers and ties, against 1.5
+times the planned count of the specification's limits.
+
 2.1 Sizing
 ----------
 

@@ -15,15 +15,16 @@ set placed_netlist [expr {[info exists ::env(CENSUS_PLACED)] ? $::env(CENSUS_PLA
 # clkbuf from the tree builder, the repair prefixes from the router and
 # fill from filler_placement. The router names rebuffer both the buffers
 # that timing-driven placement keeps and those of setup repair, so the
-# placed netlist tells them apart. An instance takes the first row whose
+# placed netlist tells them apart. Hold repair may resize a port or scan
+# input buffer into a delay cell. An instance takes the first row whose
 # stage, name and master all match.
 set kinds {
     {taps     any     "taps and end caps"        {^(TAP_|PHY_EDGE_ROW_)}                           {^TAPCELL_}}
     {fill     any     "fill and decaps"          {^FILLER_}                                        {^(FILLER|DECAP)}}
-    {scan     any     "scan additions"           {^(scan_in_[0-9]+_buffer|scan_out_[0-9]+_gate)$}  {^(BUF|AND2)}}
+    {scan     any     "scan additions"           {^(scan_in_[0-9]+_buffer|scan_out_[0-9]+_gate)$}  {^(BUF|HB|AND2)}}
     {placing  placed  "timing-driven placement"  {^rebuffer[0-9]+$}                                {^(BUF|INV|CKINV|HB)}}
     {slew     any     "slew and load repair"     {^load_slew[0-9]+$}                               {^(BUF|INV|CKINV|HB)}}
-    {port     later   "port buffers"             {_port[0-9]*$}                                    {^BUF}}
+    {port     later   "port buffers"             {_port[0-9]*$}                                    {^(BUF|HB)}}
     {clock    later   "clock tree"               {^(clkbuf_|clkload|(clk|axi_clk)_root[0-9]*$|memory_clock_feed_[0-9]+_buffer$|.*_u_macro_clock_buffer$)} {^(BUF|INV|CKINV)}}
     {setup    later   "setup repair"             {^(rebuffer|remap|split|clone)[0-9]+$}            {.}}
     {hold     later   "hold delay cells"         {^hold[0-9]+$}                                    {^(HB|BUF)}}
