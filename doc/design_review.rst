@@ -121,7 +121,9 @@ the specification and the design, and checked by the run named.
      - serious
      - Fixed in the design: a blocked timer moves once to a waiting list of
        its queue and is staged when the FIFO has room.
-     - ``review2`` cases 2 and 9
+     - ``review2`` cases 2 and 7 to 9, each of cases 7 to 9 with a drain
+       offered against a waiting entry of its queue in at least 6 of its 96
+       rounds
    * - 3
      - ``P`` moves before all of a tick's rolled-over slots are detached, so
        new timers join a slot that still holds an old revolution.

@@ -4,6 +4,42 @@
 
 `timescale 1ns/1ps
 
+// ===========================================================================
+// Probe results
+// ===========================================================================
+
+// The probes below are bound into RTL modules. A gate-level or flattened
+// netlist has none of these modules, so there the probes are left out and
+// every count stays at zero with its bound flag low.
+package tw_probe_pkg;
+
+  int     errors;
+  bit     cascade_bound;
+  bit     arbiter_bound;
+  bit     race_bound;
+
+  // level-3 rounding in the cascade
+  longint level3_lists;
+  longint level3_checked;
+
+  // write paths of the bank arbiter
+  longint pairs_checked;
+  longint en0_changes_behind;
+  longint order_checked;
+  longint ctx_checked;
+  longint ctx_contested;
+
+  // walker drain against a waiting entry of its queue, and against a deferral
+  longint race_cycles;
+  longint defer_race_cycles;
+
+  function automatic void report(string text);
+    errors++;
+    if (errors <= 20) $display("BENCH ERROR at %0t: probe, %s", $time, text);
+  endfunction
+
+endpackage
+
 module tw_tb;
   import tw_model_pkg::*;
 
@@ -17,6 +53,7 @@ module tw_tb;
   localparam int AXI_TAKE_LIMIT  = 8;      // axi_clk cycles from offer to address taken
   localparam int AXI_RESP_LIMIT  = 8;      // axi_clk cycles from address taken to response
   localparam int RESET_WINDOW    = 6;      // cycles after rst_n falls in which old events may still leave
+  localparam int RACE_ROUNDS_MIN = 6;      // rounds of 96 in which each of review2 cases 7 to 9 meets its race
 
   localparam bit [11:0] REG_ID       = 12'h000;
   localparam bit [11:0] REG_CONFIG   = 12'h004;
@@ -1253,6 +1290,7 @@ module tw_tb;
 
   task automatic finish_run();
     int total;
+    probe_summary();
     $display("FIGURE cycles %0d", cycle);
     total = tb_errors + sb.errors;
     // Mismatches are printed as they come; the simulator's exit status
@@ -1266,6 +1304,31 @@ module tw_tb;
     end
     $finish;
   endtask
+
+  // Probe counts of the run, and their errors
+  function automatic void probe_summary();
+    if (!probes_bound()) begin
+      // A netlist has none of the probed modules. Some but not all bound
+      // means a probe lost its module in the RTL.
+      if (tw_probe_pkg::cascade_bound || tw_probe_pkg::arbiter_bound || tw_probe_pkg::race_bound)
+        fail("probe: only some of the internal probes are bound");
+      $display("probe: not bound, since the design is not the RTL, so the internal checks did not run");
+      return;
+    end
+    $display("probe: level-3 lists cascaded %0d, level-3 nodes checked at the cascade's rounding %0d",
+             tw_probe_pkg::level3_lists, tw_probe_pkg::level3_checked);
+    $display("probe: link pairs checked %0d, moves checked for oldest first %0d, command second pairs across an enable change %0d",
+             tw_probe_pkg::pairs_checked, tw_probe_pkg::order_checked, tw_probe_pkg::en0_changes_behind);
+    $display("probe: cycles with the context holding register empty %0d, %0d of them behind a full or owed queue",
+             tw_probe_pkg::ctx_checked, tw_probe_pkg::ctx_contested);
+    if (tw_probe_pkg::level3_lists > 0 && tw_probe_pkg::level3_checked == 0)
+      fail("level-3 lists were cascaded, but the rounding check never ran");
+    tb_errors += tw_probe_pkg::errors;
+  endfunction
+
+  function automatic bit probes_bound();
+    return tw_probe_pkg::cascade_bound && tw_probe_pkg::arbiter_bound && tw_probe_pkg::race_bound;
+  endfunction
 
   // =========================================================================
   // Shared pieces of the runs
@@ -1356,6 +1419,14 @@ module tw_tb;
 
     // Sustained mix
     sustained_mix();
+
+    // The mix empties the context holding register while the queue of the
+    // last write's bank is full or owed, and the arbiter probe requires the
+    // context port to be ready in each such cycle.
+    $display("workload: %0d cycles with the context holding register empty behind a full or owed queue",
+             tw_probe_pkg::ctx_contested);
+    if (probes_bound() && tw_probe_pkg::ctx_contested == 0)
+      fail("bench: the context holding register was never empty behind a full or owed queue");
   endtask
 
   // =========================================================================
@@ -1821,6 +1892,26 @@ module tw_tb;
     if (v1 != EPOCH + 32'h0004_0000) $display("r2: note, P had left 0x40000, so the refusal case was not reached");
     drain(20000);
     check_counters(1);
+    core_reset(10);
+
+    // level-3 nodes through the cascade
+    wait_cycles(20);
+    keepup = 1;
+    strict = 0;
+    for (int i = 0; i < 128; i++) void'(push_arm(bank_timer(i % 2, 200 + i), 32'h0100_0000 + 32'(2 * i) * 32'h0001_0000, i % 16));
+    wait_commands();
+    check_next_due(4'b1000, 0, 0, 0, 8'h01, "128 arms on level 3");
+    // Cancelled timers stay linked, and NOW may be written while no timer is
+    // armed, so P can be taken to just before their level-3 slot rolls over.
+    for (int i = 0; i < 128; i++) push_cancel(bank_timer(i % 2, 200 + i));
+    wait_commands();
+    x = tw_probe_pkg::level3_checked;
+    set_now(32'h00FF_FFF0);
+    tick_to(EPOCH + 32'h0100_0020, 8);
+    wait_cycles(600);
+    $display("r2: %0d level-3 nodes checked at the cascade's rounding", tw_probe_pkg::level3_checked - x);
+    if (probes_bound() && tw_probe_pkg::level3_checked - x < 128)
+      fail($sformatf("r2: %0d of 128 level-3 nodes reached the cascade's rounding", tw_probe_pkg::level3_checked - x));
     core_reset(10);
   endtask
 
@@ -3231,11 +3322,23 @@ module tw_tb;
   // of queue 0 left at the head of the expiry stage while a drain of its list
   // runs would wait there for the next credit of queue 0 and hold up the
   // walker, and shows as a missed deadline on queue 3.
+  //
+  // A round meets the race when the walker could take a drain of queue 0
+  // while an entry of queue 0 waits in the expiry stage: one of its own, or
+  // one whose deferral the offer holds back. The probes count such cycles,
+  // and each case must meet the race in RACE_ROUNDS_MIN rounds. Unsettled,
+  // the deferral meets it at offsets 13 to 17 and the walker's own entry at
+  // 20 and 21, so the offset sweeps 12 to 23. The other forms meet it at 20
+  // and 21 only, and sweep 18 to 23.
   task automatic credits_at_walk_end(bit settled, bit single = 0);
     int        base = 0;
     int        arm_base = 0;
     int        offset, arms, gap;
+    int        met = 0;
     string     form = single ? "one credit a round" : settled ? "placed ahead of the tick" : "due as placed";
+    int        case_number = single ? 9 : settled ? 8 : 7;
+    int        first_offset = (settled || single) ? 18 : 12;
+    int        offsets      = (settled || single) ? 6 : 12;
     bit [31:0] watched[$];
     bit [31:0] probes[$];
 
@@ -3257,8 +3360,10 @@ module tw_tb;
     wait_cycles(200);
 
     for (int r = 0; r < 96; r++) begin
-      offset = 12 + r % 16;
-      arms   = 10 + 5 * ((r / 16) % 3);
+      longint race_before  = tw_probe_pkg::race_cycles;
+      longint defer_before = tw_probe_pkg::defer_race_cycles;
+      offset = first_offset + r % offsets;
+      arms   = 10 + 3 * ((r / offsets) % 4);
       gap    = 2 + r / 48;
       for (int i = 0; i < 2; i++) watched.push_back(push_arm(bank_timer(0, base + i), 32'd3, 0));
       for (int i = 2; i < 6; i++) void'(push_arm(bank_timer(0, base + i), 32'd3, 2));
@@ -3290,6 +3395,15 @@ module tw_tb;
         tick_to(sb.now_ext + 2, 8);
         wait_cycles(300);
       end
+      if (tw_probe_pkg::race_cycles > race_before || tw_probe_pkg::defer_race_cycles > defer_before) met++;
+      if ($test$plusargs("race_trace"))
+        $display("review2: round %0d offset %0d arms %0d gap %0d, race cycles %0d at a walker entry and %0d at a deferral",
+                 r, offset, arms, gap, tw_probe_pkg::race_cycles - race_before, tw_probe_pkg::defer_race_cycles - defer_before);
+    end
+    if (probes_bound()) begin
+      $display("FIGURE review2_case%0d_race_rounds %0d", case_number, met);
+      if (met < RACE_ROUNDS_MIN)
+        fail($sformatf("review2 case %0d: %0d of 96 rounds met the race, fewer than %0d", case_number, met, RACE_ROUNDS_MIN));
     end
     foreach (probes[i]) expect_event(probes[i], "review2: queue-3 timer after a round of one queue-0 credit");
 
@@ -3530,3 +3644,252 @@ module tw_tb;
   end
 
 endmodule
+
+// ===========================================================================
+// Probe: level-3 rounding in the cascade
+// ===========================================================================
+
+// A level-3 node is due on a multiple of 65,536, so the cascade's rounding to
+// 65,536 must add nothing to it. The check sits at the transfer into the sum
+// stage, where the rounding is applied, and carries the node's level along.
+module tw_cascade_probe (
+  input logic        clk,
+  input logic        rst_n,
+  input logic        load,
+  input logic [3:0]  load_mask,
+  input logic        s0_valid,
+  input logic [1:0]  s0_level,
+  input logic        s1_free,
+  input logic        s1_valid,
+  input logic        s2_free,
+  input logic [31:0] s1_due
+);
+  logic [1:0] s1_level;
+
+  initial tw_probe_pkg::cascade_bound = 1;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (load && load_mask[3]) tw_probe_pkg::level3_lists++;
+      if (s1_valid && s2_free && s1_level == 2'd3) begin
+        tw_probe_pkg::level3_checked++;
+        if (s1_due[15:0] != 16'd0)
+          tw_probe_pkg::report($sformatf("cascade rounds a level-3 node due at %08x", s1_due));
+      end
+    end
+    if (s0_valid && s1_free) s1_level <= s0_level;
+  end
+endmodule
+
+// ===========================================================================
+// Probe: posted link and context writes of the bank arbiter
+// ===========================================================================
+
+// Every pair a source posts must reach the bank queues as posted, and the
+// holding registers go oldest first. The age is counted here from the push,
+// and a move is wrong only when another source has waited two or more cycles
+// longer and the mover has waited under six, so that the arbiter's age
+// saturating at 7 and its one-cycle step from the second pair never trip it.
+module tw_arbiter_probe
+  import tw_pkg::*;
+(
+  input logic        clk,
+  input logic        rst_n,
+  input logic [2:0]  push_any,
+  input logic [2:0]  wr_en0,
+  input logic [11:0] wr_id0 [3],
+  input link_word_t  wr_word0 [3],
+  input logic [2:0]  wr_en1,
+  input logic [11:0] wr_id1 [3],
+  input link_word_t  wr_word1 [3],
+  input logic [2:0]  moving,
+  input logic [2:0]  hold_valid,
+  input logic [2:0]  hold_en0,
+  input logic [11:0] hold_id0 [3],
+  input link_word_t  hold_word0 [3],
+  input logic [2:0]  hold_en1,
+  input logic [11:0] hold_id1 [3],
+  input link_word_t  hold_word1 [3],
+  input logic [2:0]  back_valid,
+  input logic [2:0]  back_en0,
+  input logic        ctx_ready,
+  input logic        chold_valid,
+  input logic [11:0] chold_id,
+  input logic [2:0]  cq_count [2],
+  input logic [1:0]  ctx_owed
+);
+  typedef struct packed {
+    bit [1:0]   source;
+    bit         en0;
+    bit [11:0]  id0;
+    link_word_t word0;
+    bit         en1;
+    bit [11:0]  id1;
+    link_word_t word1;
+    longint     at;
+  } pair_t;
+
+  // One queue for all sources, oldest first
+  pair_t  posted[$];
+  pair_t  head;
+  pair_t  pair;
+  longint count;
+  longint waited;
+  longint other;
+  int     found;
+
+  initial tw_probe_pkg::arbiter_bound = 1;
+
+  function automatic int first_of(int s);
+    foreach (posted[i])
+      if (posted[i].source == 2'(s)) return i;
+    return -1;
+  endfunction
+
+  function automatic bit same_pair(pair_t want, int s);
+    if (want.en0 != hold_en0[s] || want.en1 != hold_en1[s]) return 0;
+    if (want.en0 && (want.id0 != hold_id0[s] || want.word0 != hold_word0[s])) return 0;
+    if (want.en1 && (want.id1 != hold_id1[s] || want.word1 != hold_word1[s])) return 0;
+    return 1;
+  endfunction
+
+  always @(posedge clk) begin
+    count++;
+    if (!rst_n) begin
+      posted.delete();
+    end else begin
+      // moves into the bank queues
+      for (int s = 0; s < 3; s++) begin
+        if (moving[s]) begin
+          found = first_of(s);
+          if (found < 0) begin
+            tw_probe_pkg::report($sformatf("source %0d moved a pair it never posted", s));
+          end else begin
+            head   = posted[found];
+            waited = count - head.at;
+            posted.delete(found);
+            tw_probe_pkg::pairs_checked++;
+            if (!same_pair(head, s))
+              tw_probe_pkg::report($sformatf("source %0d pair changed in the arbiter: posted en %b%b ids %03x %03x, moved en %b%b ids %03x %03x",
+                                             s, head.en0, head.en1, head.id0, head.id1, hold_en0[s], hold_en1[s], hold_id0[s], hold_id1[s]));
+            for (int o = 0; o < 3; o++) begin
+              found = first_of(o);
+              if (o != s && hold_valid[o] && found >= 0) begin
+                other = count - posted[found].at;
+                tw_probe_pkg::order_checked++;
+                if (other >= waited + 2 && waited < 6)
+                  tw_probe_pkg::report($sformatf("source %0d moved after %0d cycles ahead of source %0d waiting %0d", s, waited, o, other));
+              end
+            end
+          end
+        end
+      end
+
+      // new pairs
+      for (int s = 0; s < 3; s++) begin
+        if (push_any[s]) begin
+          pair.source = 2'(s);
+          pair.en0    = wr_en0[s];
+          pair.id0    = wr_id0[s];
+          pair.word0  = wr_word0[s];
+          pair.en1    = wr_en1[s];
+          pair.id1    = wr_id1[s];
+          pair.word1  = wr_word1[s];
+          pair.at     = count;
+          if (!pair.en0 && !pair.en1) tw_probe_pkg::report($sformatf("source %0d posted a pair without a write", s));
+          posted.push_back(pair);
+        end
+      end
+
+      // a waiting second pair of the command source while its first enable changes
+      if (back_valid[0] && !moving[0] && wr_en0[0] != back_en0[0]) tw_probe_pkg::en0_changes_behind++;
+
+      // context port: ready in every cycle in which its holding register is
+      // empty, also while the queue of the last write's bank is full or owed
+      if (!chold_valid) begin
+        tw_probe_pkg::ctx_checked++;
+        if (cq_count[^chold_id] == 3'd4 || ctx_owed[^chold_id]) tw_probe_pkg::ctx_contested++;
+        if (!ctx_ready) tw_probe_pkg::report($sformatf("context port not ready with its holding register empty, last write to timer %03x", chold_id));
+      end
+    end
+  end
+endmodule
+
+// ===========================================================================
+// Probe: walker drains against waiting walker entries
+// ===========================================================================
+
+// The walker may take a drain of a waiting list only while the expiry stage
+// holds none of its entries. A cycle in which the walker would take the
+// offered drain but for such an entry of the same queue meets the race of
+// review2 cases 7 to 9. The probe keeps the queues of the walker's last two
+// requests, since the entries that wait are always the latest ones.
+module tw_walker_probe
+  import tw_pkg::*;
+(
+  input logic       clk,
+  input logic       rst_n,
+  input logic       phase,
+  input logic       pause,
+  input logic       room,
+  input logic       flight,
+  input logic       continue_list,
+  input logic       list_valid,
+  input logic       next_valid,
+  input logic       det_data,
+  input logic       drain_avail,
+  input logic [3:0] drain_queue,
+  input logic       exp_push,
+  input expire_t    exp_req,
+  input logic [1:0] exp_free
+);
+  logic [3:0] latest;
+  logic [3:0] older;
+  logic [1:0] waiting;
+  logic       would;
+
+  initial tw_probe_pkg::race_bound = 1;
+
+  always @(posedge clk) begin
+    waiting = 2'd2 - exp_free;
+    would   = drain_avail && !continue_list && !list_valid && !next_valid && !flight && !det_data
+              && !phase && !pause && room;
+    if (rst_n && would && ((waiting != 2'd0 && latest == drain_queue) || (waiting == 2'd2 && older == drain_queue)))
+      tw_probe_pkg::race_cycles++;
+    if (exp_push) begin
+      older  = latest;
+      latest = exp_req.queue;
+    end
+  end
+endmodule
+
+// A deferral of an entry of queue q is held back while a drain of q is on
+// offer. A cycle in which the walker takes that drain while such a deferral
+// waits meets the race that review2 case 7 was written for.
+module tw_expire_probe
+  import tw_pkg::*;
+(
+  input logic        clk,
+  input logic        rst_n,
+  input logic        have,
+  input logic        bypass,
+  input expire_t     queued,
+  input logic [3:0]  dq,
+  input logic [15:0] room,
+  input logic        wr_ready,
+  input logic [15:0] wl_lock,
+  input logic        offer_valid,
+  input logic [3:0]  drain_queue,
+  input logic        drain_take
+);
+  always @(posedge clk) begin
+    if (rst_n && drain_take && offer_valid && drain_queue == dq && have && !bypass && queued.live && !room[dq]
+        && !queued.drain && wr_ready && !wl_lock[dq])
+      tw_probe_pkg::defer_race_cycles++;
+  end
+endmodule
+
+bind tw_cascade      tw_cascade_probe cascade_probe (.*);
+bind tw_expire       tw_expire_probe  expire_probe (.*);
+bind tw_bank_arbiter tw_arbiter_probe arbiter_probe (.*);
+bind tw_walker       tw_walker_probe  walker_probe (.*);
