@@ -136,10 +136,10 @@ clean-flow:
 # Continuous integration
 # ============================================================================
 # The README's test command. Each part fails on its own: the sign-off's
-# design, bench, coverage and mutant checks, the flow through placement with
-# its log scan, floorplan check and early sign-off, the equivalence of the
-# placed netlist with the RTL, the reset X check, the scan shift, and the
-# failure cases of the project's own checks.
+# design, bench, coverage and mutant checks, the bench with its RTL probes,
+# the flow through placement with its log scan, floorplan check and early
+# sign-off, the equivalence of the placed netlist with the RTL, the reset X
+# check, the scan shift, and the failure cases of the project's own checks.
 -include checks/checks.mk
 
 .PHONY: ci ci-bench
@@ -147,7 +147,7 @@ clean-flow:
 ci-bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants
 
-ci: ci-bench ci-flow equiv xprop test-xprop scan-shift test-scan-shift test-checks
+ci: ci-bench probe-bench test-probe-bench ci-flow equiv xprop test-xprop scan-shift test-scan-shift test-checks
 
 # ============================================================================
 # Back end
@@ -410,7 +410,7 @@ signoff:
 	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) check-trunk check-clock-slew check-floorplan-final check-vt check-utilization cell-census || status=1; \
 	$(MAKE) handoff || status=1; \
-	$(MAKE) xprop scan-shift SCAN_NETLIST=$(FLOW_DIR)/final.v || status=1; \
+	$(MAKE) probe-bench xprop scan-shift SCAN_NETLIST=$(FLOW_DIR)/final.v || status=1; \
 	exit $$status
 
 check-floorplan-final: $(FLOW_DIR)/final.def $(FLOW_DIR)/pdn.def

@@ -20,7 +20,7 @@ SCAN_NETLIST  ?= $(FLOW_DIR)/place.v
 SCAN_OUTPUTS := scan_out
 SCAN_HELD    := scan_en=0
 
-.PHONY: equiv scan-shift xprop test-scan-shift test-xprop test-equiv checks-all
+.PHONY: equiv scan-shift xprop test-scan-shift test-xprop test-equiv probe-bench test-probe-bench checks-all
 
 # ============================================================================
 # Kit views
@@ -154,3 +154,56 @@ test-xprop: $(RTL) $(RTL_MODELS) checks/xprop/xprop_tb.sv
 	done
 
 checks-all: xprop scan-shift equiv test-xprop test-scan-shift
+
+# ============================================================================
+# Testbench with its RTL probes
+# ============================================================================
+# The sign-off's bench may not reach inside the design, so the probes of
+# tb/tw_probes.sv run here: every run of the bench, built with the probes
+# bound into the RTL, with +probes, which fails a run where any is missing.
+BENCH_FILES  := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+BENCH_PERIOD := $(shell python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
+PROBE_DIR    := $(CHECKS_DIR)/probe_bench
+
+# $(call probe_bench,RTL,DIR)
+define probe_bench
+mkdir -p $(2); status=0; \
+$(SIM_BENCH_BUILD) --top-module tw_tb -Mdir $(2)/obj -o tb $(1) $(RTL_MODELS) \
+    $(BENCH_FILES) tb/tw_probes.sv > $(2)/build.log 2>&1 || { tail -5 $(2)/build.log; echo "probe-bench: build failed"; status=1; }; \
+if [ $$status -eq 0 ]; then \
+    python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))" > $(2)/plusargs.txt; \
+    while read -r args; do \
+        name=$$(echo $$args | tr -d '+' | tr ' =' '__'); \
+        timeout 120 $(2)/obj/tb $$args +probes +period_ns=$(BENCH_PERIOD) > $(2)/$$name.log 2>&1; \
+        if grep -q "^BENCH PASS" $(2)/$$name.log && ! grep -q "^BENCH FAIL" $(2)/$$name.log \
+           && grep -q "^probe: level-3" $(2)/$$name.log; then \
+            echo "probe-bench: $$name passed"; \
+        else \
+            grep -m3 "BENCH ERROR\|BENCH FAIL" $(2)/$$name.log; echo "probe-bench: $$name failed, see $(2)/$$name.log"; status=1; \
+        fi; \
+    done < $(2)/plusargs.txt; \
+fi
+endef
+
+probe-bench: $(RTL) $(BENCH_FILES) tb/tw_probes.sv
+	@start=$$(date +%s); \
+	$(call probe_bench,$(RTL),$(PROBE_DIR)); \
+	$(call elapsed,probe-bench); \
+	[ $$status -eq 0 ] || { echo "probe-bench: FAIL"; exit 1; }
+
+# A case edits the file on its file line in a copy of the RTL.
+test-probe-bench: $(RTL) $(BENCH_FILES) tb/tw_probes.sv
+	@for case in tests/cases/probes/*.sed; do \
+	    name=$$(basename $$case .sed); dir=$(CHECKS_DIR)/probe_cases/$$name; \
+	    file=$$(sed -n 's/^# file //p' $$case); \
+	    case " $(RTL) " in *" $$file "*) ;; *) echo "test-probe-bench: $$name names no file of the RTL"; exit 1 ;; esac; \
+	    rm -rf $$dir; mkdir -p $$dir/rtl; cp $(RTL) $$dir/rtl/; \
+	    sed -f $$case $$file > $$dir/rtl/$$(basename $$file); \
+	    if cmp -s $$dir/rtl/$$(basename $$file) $$file; then echo "test-probe-bench: $$name changes nothing"; exit 1; fi; \
+	    rtl=$$(for source in $(RTL); do echo $$dir/rtl/$$(basename $$source); done); \
+	    ( $(call probe_bench,$$rtl,$$dir); exit $$status ) > $$dir/check.log 2>&1 && { \
+	        echo "test-probe-bench: $$name passed, expected a failure"; exit 1; }; \
+	    expect=$$(sed -n 's/^# expect //p' $$case); \
+	    grep -q -r -E "$$expect" $$dir/*.log || { tail $$dir/check.log; echo "test-probe-bench: $$name did not fail with '$$expect'"; exit 1; }; \
+	    echo "test-probe-bench: $$name fails as expected: $$(grep -h -E -m1 "$$expect" $$dir/*.log | head -1)"; \
+	done
