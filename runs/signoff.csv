@@ -11,16 +11,16 @@ timer_wheel,bench_r4_cmd_wait_max_cycles,21
 timer_wheel,bench_r7_slot_after_cascade_cycles,520
 timer_wheel,bench_rearm_per_kcycle,56
 timer_wheel,bench_slot256_cycles,519
-timer_wheel,cell_area_um2,13104.1
+timer_wheel,cell_area_um2,13250.3
 timer_wheel,core_area_um2,64024
 timer_wheel,die_area_um2,64166.6
 timer_wheel,excepted_endpoints,12
 timer_wheel,exceptions,14
-timer_wheel,hold_slack_ns,0.008147
+timer_wheel,hold_slack_ns,0.010025
 timer_wheel,max_delays_ns,5.625
 timer_wheel,period_ns,1.25
-timer_wheel,power_mw,49.996
-timer_wheel,setup_slack_ns,0.060121
+timer_wheel,power_mw,49.8591
+timer_wheel,setup_slack_ns,0.068688
 timer_wheel,synth_cells,72230
 timer_wheel,timed_endpoints,56376
-timer_wheel,wire_length_um,641755
+timer_wheel,wire_length_um,638181
