@@ -123,7 +123,7 @@ the specification and the design, and checked by the run named.
        its queue and is staged when the FIFO has room.
      - ``review2`` cases 2 and 7 to 9, each of cases 7 to 9 with a drain
        offered against a waiting entry of its queue in at least 6 of its 96
-       rounds
+       rounds (counted by the RTL probes of ``make probe-bench``)
    * - 3
      - ``P`` moves before all of a tick's rolled-over slots are detached, so
        new timers join a slot that still holds an old revolution.
