@@ -177,6 +177,66 @@ overflow and the router's DRC count.
      - 0
      - 100,561
      - 13,104
+   * - b08
+     - 77f8f05, density 0.55, link channel open, 25% reserve
+     - final
+     - +102.8
+     - 0.0
+     - +10.3
+     - 3 edges
+     - 0
+     - 100,928
+     - 13,141
+   * - b09
+     - 77f8f05, density 0.50, link channel open
+     - final
+     - +40.1
+     - 0.0
+     - +10.1
+     - 1 edge
+     - 0
+     - 102,550
+     - 13,388
+   * - b10
+     - 77f8f05
+     - final
+     - +68.7
+     - 0.0
+     - +10.0
+     - 0
+     - 0
+     - 100,433
+     - 13,250
+   * - s09
+     - 1d1ce77 (RTL cae009d)
+     - final, sign-off
+     - +68.7
+     - 0.0
+     - +10.0
+     - 0
+     - 0
+     - 100,433
+     - 13,250
+   * - s10
+     - 2d87247 (RTL cae009d), release 1.0
+     - final, sign-off with ``--record``
+     - +68.7
+     - 0.0
+     - +10.0
+     - 0
+     - 0
+     - 100,433
+     - 13,250
+   * - s11
+     - 2d87247 (RTL cae009d), release 1.0
+     - release check on the build of s10
+     - +68.7
+     - 0.0
+     - +10.0
+     - 0
+     - 0
+     - 100,433
+     - 13,250
 
 Runs b04 and b07 are trial builds of the back end on RTL that was still
 changing; their timing is the router's own extraction at SS. Run s01 is the
@@ -191,10 +251,19 @@ above its goal.
 Records of the runs: ``p01_first_placement.rst``, ``p03_chain_address.rst``,
 ``p05_placed_timing_met.rst``, ``b01_back_end.rst``, ``s01_first_signoff.rst``,
 ``p06_insert_stage.rst``, ``s04_grid_and_rules.rst``, ``s05_s06_signoff.rst``,
-``s07_s08_signoff.rst``. From run s04 on, the
+``s07_s08_signoff.rst``, ``s09_s11_release.rst``. From run s04 on, the
 sign-off rows give the sign-off's own figures: worst setup and hold slack
 over all corners and modes, and the DRC deck's judged markers. Overflow is
 the global router's count after its last repair, and detailed routing of
 s06, s07 and s08 then ended with no violations. Runs s07 and s08 are the
 first to end in SIGNOFF PASS; they changed the bench and the documents only,
 so their layout is that of s06.
+
+Runs b08 to b10 are trial builds of the back end that took the global-route
+overflow out; their timing is the sign-off's slack check alone, run on each
+(design plan, section 6.4). Run s09 failed only the sign-off's design check,
+because the bench reached inside the design. Run s10, with the bench's
+probes moved to a build of their own, is the whole ``make signoff`` of
+release 1.0, and run s11 the release check on its build, which gives the
+same figures; the layout of both is that of b10 and s09.
+Both end in SIGNOFF PASS, s11 with the release bars and nothing open.
