@@ -184,9 +184,37 @@ Each queue has a staging FIFO of ``STAGE_DEPTH`` entries (2 in this design). A
 due timer whose FIFO is full is moved once to a waiting list of its queue and
 counted in ``CNT_DEFERRED``. It is staged when its FIFO has room again, in any
 order with other waiting timers of that queue, and its ``late`` then counts the
-wait. A waiting timer keeps only the low twelve bits of its due tick, so its
-``late`` is ``min(255, (now - E') mod 4096)``: a wait of 4,096 ticks or more
-reports the remainder. A queue without credits therefore delays only its own events.
+wait. A queue without credits therefore delays only its own events.
+
+A waiting timer keeps twelve due bits ``D``. At its deferral they are the low
+twelve bits of ``E'`` if ``now[31:9] - E'[31:9]`` is 0 or 1 (the timer is then
+less than 1,024 ticks late), and the low twelve bits of ``now - 1024``
+otherwise (the timer is then more than 512 ticks late). A timer
+stays in its list until it is staged, and a cancelled timer stays in it until
+the mover removes it. Each waiting list has an *age* from 0 to 2. The age
+counts, up to 2, each multiple ``m`` of 1,024 for which the list holds a
+timer in the first cycle in which ``now`` equals ``m``, and the new count
+applies from the next cycle. It returns to 0 in the cycle after a cycle in
+which the list is empty. A waiting timer is staged with ``late = 255`` if its
+list's age is 2, and with ``late = min(255, (now - D) mod 4096)`` otherwise.
+So:
+
+* ``late`` never reads below ``min(255, now - E')``, however long the timer
+  waited;
+* it reads above that figure only for a waiting timer staged while its list's
+  age is 2, that is, when the list has held a timer without a break from the
+  first cycle in which ``now`` equals ``m``, a multiple of 1,024, until after
+  the first cycle in which ``now`` equals ``m + 1024``: at least 1,024 ticks.
+  The figure is then 255;
+* a timer that did not wait, and a waiting timer of a list that has held
+  timers for fewer than 1,024 ticks, read the exact figure.
+
+The rule assumes that ``now`` only counts ticks while a timer waits, which
+holds because ``NOW`` is written only with no timer armed (section 5).
+
+Release 1.0 keeps only the low twelve bits of ``E'`` and has no age: its
+``late`` of a waiting timer is ``min(255, (now - E') mod 4096)``, so a wait of
+4,096 ticks or more reports the remainder.
 
 4.2 Credits
 -----------
@@ -248,7 +276,9 @@ WSTRB is honoured on every writable byte.
 A write to ``NOW`` loads both ``now`` and ``P`` with the written value. It is
 meant for start-up, to align the block with the chip time base, and must be
 made while no timer is armed and no tick is within 8 cycles. Timers armed
-at the time of the write expire when ``P`` next passes their stored slots.
+at the time of the write expire when ``P`` next passes their stored slots. A
+write that changes bit 10 of ``now`` counts as a step of the waiting lists'
+age (section 4.1); with no timer armed, no list holds a timer then.
 
 ``MOVER_BUSY`` is high while the mover holds a detached list or a move in
 flight. ``LAGGING`` is high while ``P`` differs from ``now``. ``NEXT_DUE``\ *k*
