@@ -9,10 +9,11 @@ SHELL       := /bin/bash
 
 .DELETE_ON_ERROR:
 
-TOP       := timer_wheel
-SYNTH_DIR := build/synth
-FLOW_DIR  := build/flow
-RTL       := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+TOP         := timer_wheel
+DESIGN_JSON ?= design.json
+SYNTH_DIR   ?= build/synth
+FLOW_DIR    ?= build/flow
+RTL         := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 SDC       := constraints/flow.sdc constraints/func.sdc constraints/shift.sdc
 COMMON    := flow/settings.tcl flow/common.tcl
 
@@ -45,7 +46,7 @@ define timed
 	echo "$(3) done in $$(echo "$$(date +%s.%N) - $$start" | bc) s" | tee -a $(FLOW_DIR)/../stage_times.txt
 endef
 
-$(SYNTH_DIR)/synth.sum: $(RTL) $(SDC) $(SYNTH_SCRIPT) design.json FORCE
+$(SYNTH_DIR)/synth.sum: $(RTL) $(SDC) $(SYNTH_SCRIPT) $(DESIGN_JSON) FORCE
 	$(stamp)
 $(FLOW_DIR)/floorplan.sum: $(SYNTH_DIR)/$(TOP).v flow/floorplan.tcl $(COMMON) $(SDC) FORCE
 	$(stamp)
@@ -147,7 +148,7 @@ clean-flow:
 ci-bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants
 
-ci: ci-bench probe-bench test-probe-bench ci-flow equiv xprop test-xprop scan-shift test-scan-shift test-checks
+ci: ci-bench ci-eco probe-bench test-probe-bench ci-flow equiv xprop test-xprop scan-shift test-scan-shift test-checks
 
 # ============================================================================
 # Back end
@@ -179,8 +180,15 @@ $(FLOW_DIR)/cts.sum: $(FLOW_DIR)/place.odb flow/cts.tcl $(COMMON) $(SDC) FORCE
 	$(stamp)
 $(FLOW_DIR)/route.sum: $(FLOW_DIR)/cts.odb flow/route.tcl $(COMMON) $(SDC) FORCE
 	$(stamp)
-$(FLOW_DIR)/eco.sum: $(FLOW_DIR)/route.odb flow/eco.tcl $(COMMON) $(SDC) FORCE
+# The ECO round reads the routed database of this layout. A change made on
+# another layout's database names its own inputs, script and settings.
+ECO_INPUTS ?= $(FLOW_DIR)/route.odb flow/eco.tcl
+ECO_SCRIPT ?= flow/eco.tcl
+ECO_ENV    ?=
+$(FLOW_DIR)/eco.sum: $(ECO_INPUTS) $(COMMON) $(SDC) FORCE
 	$(stamp)
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.sum
+	$(call timed,$(ECO_ENV) $(PNR_RUN) $(ECO_SCRIPT),$(FLOW_DIR)/eco.log,eco)
 $(FLOW_DIR)/final.sum: $(FLOW_DIR)/eco.odb flow/final.tcl $(COMMON) $(SDC) FORCE
 	$(stamp)
 
@@ -240,8 +248,10 @@ check-utilization: $(FLOW_DIR)/final.def
 # Instances of the final database by kind, against the synthesized and the
 # placed netlists. An instance of no known kind fails the census.
 .PHONY: cell-census
-cell-census: $(FLOW_DIR)/final.odb $(FLOW_DIR)/place.v $(SYNTH_DIR)/$(TOP).v flow/cell_census.tcl
-	CENSUS_SYNTH=$(SYNTH_DIR)/$(TOP).v $(PNR_RUN) flow/cell_census.tcl 2>&1 | grep -v "^\[INFO ODB" \
+CENSUS_PLACED ?= $(FLOW_DIR)/place.v
+CENSUS_SYNTH  ?= $(SYNTH_DIR)/$(TOP).v
+cell-census: $(FLOW_DIR)/final.odb $(CENSUS_PLACED) $(CENSUS_SYNTH) flow/cell_census.tcl
+	CENSUS_SYNTH=$(CENSUS_SYNTH) CENSUS_PLACED=$(CENSUS_PLACED) $(PNR_RUN) flow/cell_census.tcl 2>&1 | grep -v "^\[INFO ODB" \
 	    | tee $(FLOW_DIR)/cell_census.log
 
 # Bad inputs in tests/cases/backend: a clk port wire net moved down to M3,
@@ -269,7 +279,7 @@ test-backend-checks: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.spef
 # the outline, the netlist with each mode's constraints in the router, and
 # each corner's Liberty in static timing against the block's own timing at
 # its ports, which must agree to within ARC_TOLERANCE ps.
-HANDOFF_DIR     := build/handoff
+HANDOFF_DIR     ?= build/handoff
 HANDOFF_CHECK   := $(HANDOFF_DIR)/check
 HANDOFF_FILES   := $(TOP).gds $(TOP).v $(TOP).lef $(TOP).spef \
                    $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib) \
@@ -279,6 +289,7 @@ HANDOFF_FILES   := $(TOP).gds $(TOP).v $(TOP).lef $(TOP).spef \
 # later there.
 ARC_TOLERANCE   := 5
 SUMMARY_DIR     := $(FLOW_DIR)/summary
+SUMMARY_DOC     ?= doc/timing_summary.rst
 SUMMARY_FIGURES := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(SUMMARY_DIR)/$(mode)_$(corner).txt))
 COMMIT          ?= $(shell git rev-parse --short HEAD)
 
@@ -395,14 +406,15 @@ timing-summary: $(SUMMARY_FIGURES) flow/timing_summary.py
 	@test -n "$(RUN)" || { echo "timing-summary: name the run, for example RUN=s09"; exit 1; }
 	python3 flow/timing_summary.py --run $(RUN) --commit $(COMMIT) --build $(FLOW_DIR) \
 	    $(SUMMARY_DIR) $(SUMMARY_DIR)/timing_summary.rst
-	cp $(SUMMARY_DIR)/timing_summary.rst doc/timing_summary.rst
+	cp $(SUMMARY_DIR)/timing_summary.rst $(SUMMARY_DOC)
 
 # ============================================================================
 # Sign-off
 # ============================================================================
 # Every stage from a clean tree to the GDS and the views, then the sign-off
 # and the project's own checks, and the hand-off views with their
-# read-back. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# read-back, for release 1.0 and then for the release 1.1 ECO on its layout.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) clean-flow
@@ -411,8 +423,15 @@ signoff:
 	$(MAKE) check-trunk check-clock-slew check-floorplan-final check-vt check-utilization cell-census || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) probe-bench xprop scan-shift SCAN_NETLIST=$(FLOW_DIR)/final.v || status=1; \
+	$(MAKE) test-eco-lef eco-signoff || status=1; \
 	exit $$status
 
-check-floorplan-final: $(FLOW_DIR)/final.def $(FLOW_DIR)/pdn.def
-	CHECK_DEF=$< CHECK_FROZEN_DEF=$(FLOW_DIR)/pdn.def $(CHECK_RUN) checks/floorplan_check.tcl 2>&1 \
+FLOORPLAN_DEF ?= $(FLOW_DIR)/pdn.def
+check-floorplan-final: $(FLOW_DIR)/final.def $(FLOORPLAN_DEF)
+	CHECK_DEF=$< CHECK_FROZEN_DEF=$(FLOORPLAN_DEF) $(CHECK_RUN) checks/floorplan_check.tcl 2>&1 \
 	    | grep -v "^\[INFO ODB" | tee $(FLOW_DIR)/floorplan_check_final.log
+
+# ============================================================================
+# Release 1.1
+# ============================================================================
+include eco/eco.mk

@@ -7,10 +7,11 @@ include tools/checks_tools.mk
 TOP          ?= timer_wheel
 SYNTH_DIR    ?= build/synth
 FLOW_DIR     ?= build/flow
-RTL          ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-CLOCKS       := $(shell python3 -c "import json; print(' '.join(c['port'] for c in json.load(open('design.json'))['clocks']))")
+DESIGN_JSON  ?= design.json
+RTL          ?= $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
+CLOCKS       := $(shell python3 -c "import json; print(' '.join(c['port'] for c in json.load(open('$(DESIGN_JSON)'))['clocks']))")
 
-CHECKS_DIR   := build/checks
+CHECKS_DIR   ?= build/checks
 PLATFORM     := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 
 # Netlists under test, which the final netlist can replace
@@ -161,17 +162,18 @@ checks-all: xprop scan-shift equiv test-xprop test-scan-shift
 # The sign-off's bench may not reach inside the design, so the probes of
 # tb/tw_probes.sv run here: every run of the bench, built with the probes
 # bound into the RTL, with +probes, which fails a run where any is missing.
-BENCH_FILES  := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
-BENCH_PERIOD := $(shell python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
+BENCH_FILES  := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['bench']['files']))")
+BENCH_PERIOD := $(shell python3 -c "import json; print(json.load(open('$(DESIGN_JSON)'))['clocks'][0]['period_ns'])")
+PROBES       ?= tb/tw_probes.sv
 PROBE_DIR    := $(CHECKS_DIR)/probe_bench
 
 # $(call probe_bench,RTL,DIR)
 define probe_bench
 mkdir -p $(2); status=0; \
 $(SIM_BENCH_BUILD) --top-module tw_tb -Mdir $(2)/obj -o tb $(1) $(RTL_MODELS) \
-    $(BENCH_FILES) tb/tw_probes.sv > $(2)/build.log 2>&1 || { tail -5 $(2)/build.log; echo "probe-bench: build failed"; status=1; }; \
+    $(BENCH_FILES) $(PROBES) > $(2)/build.log 2>&1 || { tail -5 $(2)/build.log; echo "probe-bench: build failed"; status=1; }; \
 if [ $$status -eq 0 ]; then \
-    python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))" > $(2)/plusargs.txt; \
+    python3 -c "import json; print('\n'.join(json.load(open('$(DESIGN_JSON)'))['bench']['plusargs']))" > $(2)/plusargs.txt; \
     while read -r args; do \
         name=$$(echo $$args | tr -d '+' | tr ' =' '__'); \
         timeout 120 $(2)/obj/tb $$args +probes +period_ns=$(BENCH_PERIOD) > $(2)/$$name.log 2>&1; \
@@ -185,14 +187,14 @@ if [ $$status -eq 0 ]; then \
 fi
 endef
 
-probe-bench: $(RTL) $(BENCH_FILES) tb/tw_probes.sv
+probe-bench: $(RTL) $(BENCH_FILES) $(PROBES)
 	@start=$$(date +%s); \
 	$(call probe_bench,$(RTL),$(PROBE_DIR)); \
 	$(call elapsed,probe-bench); \
 	[ $$status -eq 0 ] || { echo "probe-bench: FAIL"; exit 1; }
 
 # A case edits the file on its file line in a copy of the RTL.
-test-probe-bench: $(RTL) $(BENCH_FILES) tb/tw_probes.sv
+test-probe-bench: $(RTL) $(BENCH_FILES) $(PROBES)
 	@for case in tests/cases/probes/*.sed; do \
 	    name=$$(basename $$case .sed); dir=$(CHECKS_DIR)/probe_cases/$$name; \
 	    file=$$(sed -n 's/^# file //p' $$case); \

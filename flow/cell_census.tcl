@@ -28,6 +28,7 @@ set kinds {
     {clock    later   "clock tree"               {^(clkbuf_|clkload|(clk|axi_clk)_root[0-9]*$|memory_clock_feed_[0-9]+_buffer$|.*_u_macro_clock_buffer$)} {^(BUF|INV|CKINV)}}
     {setup    later   "setup repair"             {^(rebuffer|remap|split|clone)[0-9]+$}            {.}}
     {hold     later   "hold delay cells"         {^hold[0-9]+$}                                    {^(HB|BUF)}}
+    {late_eco later   "release 1.1 ECO"          {^(eco_late_|u_expire\.(now10_q|wl_seen[12])\[?)}  {.}}
 }
 
 # Flops become their scan twins and the design's clock gates are made
