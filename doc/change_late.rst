@@ -127,15 +127,15 @@ timer, the walker and the link words keep their 1.0 behaviour.
 ========================
 
 The patch logic is synthesized on its own, against the polarity that each cut
-net has in the routed layout, to 367 cells, 33 of them registers. The
-comparison of the request queue heads with the two blocks of ``now`` takes
-most of them. The table gives the patch's parts and what each connects to.
+net has in the routed layout, to 276 cells, 33 of them registers, and
+35.1 um2. The registers become scan flops in the layout and join the clk
+chains. The table gives the patch's parts and what each connects to.
 
 ==========================  ===================================================
 Part                        Connections to the 1.0 layout
 ==========================  ===================================================
-Age registers and update    clock leaf nets of the list registers;
-                            ``wl_valid[15:0]``; ``now[10]``
+Age registers and update    clock leaf nets and scan enable of the list
+                            registers; ``wl_valid[15:0]``; ``now[10]``
 Old-list select             ``fill[0]``, walker request queue head (drain,
                             queue), walker ``flight``, ``phase``,
                             ``flight_drain``, ``flight_queue``
@@ -143,16 +143,24 @@ Old-list select             ``fill[0]``, walker request queue head (drain,
 Deferral rule               ``now[31:0]``, ``fill[2:0]``, the due bits 31 to 9
                             of the three request queue heads, and the twelve
                             due nets into the joining node and head copies
+Scan                        one link of a clk chain for each new flop
 ==========================  ===================================================
 
 The ECO taps 135 register outputs (16 + 32 + 6 + 69 + 5 + 7), cuts 20 nets,
-each of which becomes two, and joins the 33 registers to 8 clock leaf nets.
-With one net for each patch cell's output, about 530 nets are routed anew.
-Repair after the ECO may add buffers and resize patch cells, and the ECO's
-own targets allow half of the estimate again for it:
+each of which becomes two, joins the 33 registers to 8 clock leaf nets and
+breaks 33 chain links. With one net for each patch cell's output, about 470
+nets are routed anew. Repair after the ECO may add buffers and resize patch
+cells, and the ECO's own targets allow half of the estimate again for it:
 
-* cells added: at most 550 (367 x 1.5);
-* nets rerouted: at most 800 (530 x 1.5).
+* cells added: at most 414 (276 x 1.5);
+* nets rerouted: at most 700 (470 x 1.5).
+
+The 276 cells take 37.5 um2 in the layout, 12.0 um2 of it in the 33 scan
+flops. The layout of 1.0 stands at 58.95% placed utilization of the L core,
+against the flow's limit of 59%, which leaves 24.5 um2. The registers, the
+23-bit block comparison that the deferral rule needs for every due tick, and
+the age update alone come to more than that, so the ECO's layout ends at
+59.03%, over the limit by 0.03 points. Routing and timing close on it.
 
 4. Bench
 ========

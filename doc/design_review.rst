@@ -252,3 +252,106 @@ the changed design:
   with the re-armed node in the middle, at the tail or at the head of a slot
 * counters (``CNT_ARM``, ``CNT_CANCEL``, ``CNT_REARM``), parity injection, and
   a core reset 0 to 9 cycles after an arm is taken
+
+5. Review of the release 1.1 change
+===================================
+
+The change to the expiry stage for release 1.1 (the waiting-list age and the
+deferral rule) was reviewed apart from its writing, from the requirements,
+section 4 of the interface datasheet and the change plan alone. The cases
+were worked by hand through the plan's rule and logic. The table gives each
+finding as it was raised, with the outcome in this design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Outcome
+     - Cover
+   * - L1
+     - A write to ``NOW`` while a timer waits changes ``now[10]`` at will: a
+       forward write by a multiple of 2,048 ticks skips both counts, so a
+       timer waiting 4,104 ticks reads 8, and a backward write past a
+       multiple adds a false count.
+     - high
+     - No change in the design. ``NOW`` may be written only with no timer
+       armed (datasheet, section 5), so no list holds a timer across a
+       write. The datasheet now states that the age rule rests on this.
+     - none: the bench writes ``NOW`` only with no timer armed
+   * - L2
+     - A drained node that leaves its list before it is staged, and whose
+       FIFO fills again, would clear the age and read short.
+     - high
+     - No fault in the design: a node leaves its list only when it is
+       staged or dropped, and a drain that finds its FIFO full again is
+       dropped from the request queue with its node still the list's head.
+       The datasheet and the plan now state this.
+     - ``review2`` (long outage, 2,039 events of the starved queue staged
+       after its credits return)
+   * - L3
+     - ``old_drain`` was defined on the head of the walker's request queue,
+       which could differ from the request whose ``late`` is on the FIFO
+       inputs, and the plan's table did not name the walker's signals.
+     - medium
+     - No fault in the design: the request in service is that head whenever
+       the queue is not empty, and the walker's request of the cycle when it
+       is empty, and a drain never waits there. The plan now names
+       ``flight``, ``phase``, ``flight_drain`` and ``flight_queue``.
+     - ``edges`` (age at the rule's edge), ``review2``
+   * - L4
+     - The datasheet's age condition was off by one cycle: a staging in the
+       first cycle in which ``now`` reaches a multiple does not yet see that
+       count.
+     - medium
+     - Fixed in the datasheet: a multiple counts if the list holds a timer
+       in the first cycle with ``now`` equal to it, and the count applies
+       from the next cycle.
+     - the model's age bounds, with 2 cycles of margin at each step
+   * - L5
+     - The deferral rule's connections left out ``now[9:0]``, and the plan's
+       count of tapped nets was wrong.
+     - medium
+     - Fixed in the plan: the patch reads ``now[31:0]``, and the estimate
+       counts 135 tapped register outputs.
+     - the ECO's net count (``nets_rerouted`` goal)
+   * - L6
+     - A lazily cancelled node keeps its list's age running, which the
+       datasheet's "holds at least one timer" did not say.
+     - low
+     - Fixed in the datasheet: a cancelled timer stays in its list until
+       the mover removes it.
+     - ``review2`` (a waiting timer cancelled and one re-armed in the long
+       outage)
+   * - L7
+     - The bench did not exercise the deferral rule: a copy without it
+       passes, because the choice of due bits shows only for a timer
+       deferred far late that then waits long.
+     - low
+     - Partly covered: ``review2`` defers 616 timers more than 512 ticks
+       late, which takes the rule's branch, and ``edges`` checks that a
+       timer 21 ticks late across a 512-tick block keeps ``E'``. A copy
+       without the rule reads short only when the mover lags more than
+       2,048 ticks, which no bench test reaches. Listed as open.
+     - ``review2``, ``edges``
+
+These cases came out as the datasheet states: a list that empties for one
+cycle and refills (the age clears), a list emptied and refilled at one edge
+(the age carries over, and the list was never empty), a refill in the cycle
+of a step, a re-arm that unlinks the last or a middle waiting node, a drain
+taken in the cycle of a deferral of the same queue, a core reset with the age
+at 1 or 2, the wrap of ``now`` from ``0xFFFF_FFFF`` to 0, a timer deferred
+while the wheel lags by 6,000 ticks, lists held for 1,023 to 2,049 ticks, and
+timers deferred 254, 255 and 256 ticks late.
+
+The review read the plan's first deferral rule, which kept ``now - 1024``
+for a timer 255 or more ticks late. The first ECO built that rule on the
+saturated ``late`` itself and missed the clock by 347 ps at the waiting
+lists' head copies, since ``late`` comes at the end of the expiry stage's
+deepest path. The plan then moved the rule to a comparison of 512-tick
+blocks of ``now`` and the due tick (change plan, section 1.2). Worked by hand
+under that rule, the deferrals 254 to 256 ticks late keep ``E'`` and read
+exactly (at most 2,048 + 1,023 ticks before the wrap of the twelve bits), and
+the deferral 6,000 ticks late keeps ``now - 1024`` and reads 255.

@@ -75,22 +75,18 @@ module tw_late_patch
   end
 
   // Deferral due bits
-  // The head of each request queue is compared with the 512-tick block of now
-  // and the block before it, so that only a 1-bit choice of the queue that a
-  // deferral takes from, made as the expiry stage makes it, lies behind the
-  // head registers.
+  // The high due bits of the request queue head that a deferral takes from,
+  // chosen as the expiry stage chooses it, against the 512-tick block of now
+  // and the block before it
   logic [22:0] now_block;
   logic [22:0] last_block;
-  logic [2:0]  near;
+  logic [22:0] head_due;
   logic [1:0]  source;
   logic        defer_late;
   logic [11:0] defer_due;
 
   assign now_block  = now[31:9];
   assign last_block = now[31:9] - 23'd1;
-  assign near[0]    = ~head_due0_n == now_block || ~head_due0_n == last_block;
-  assign near[1]    = ~head_due1_n == now_block || ~head_due1_n == last_block;
-  assign near[2]    = ~head_due2_n == now_block || ~head_due2_n == last_block;
 
   always_comb begin
     if (fill0_n != 2'b11 || (!flight_n && phase_n)) begin
@@ -102,7 +98,12 @@ module tw_late_patch
     end else begin
       source = 2'd0;
     end
-    defer_late = !near[source];
+    case (source)
+      2'd1:    head_due = ~head_due1_n;
+      2'd2:    head_due = ~head_due2_n;
+      default: head_due = ~head_due0_n;
+    endcase
+    defer_late = !(head_due == now_block || head_due == last_block);
     defer_due  = defer_late ? {now[11:10] - 2'd1, now[9:0]} : due;
   end
 

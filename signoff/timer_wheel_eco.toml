@@ -25,15 +25,15 @@ start  = "build/flow/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "functional ECO: cells are added on free sites and only the nets that they touch are routed anew"
 
-# Targets of the change: half again the change plan's estimate of 367 cells
-# and 530 nets
+# Targets of the change: half again the change plan's estimate of 276 cells
+# and 470 nets
 [[goal]]
 figure = "cells_added"
-max    = 550
+max    = 414
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 800
+max    = 700
 
 # Modes
 [[mode]]
