@@ -69,7 +69,7 @@ eco-layout: eco-synth $(BASE_FLOW)/final.odb $(ECO_DIR)/late_eco_points.tcl $(EC
 # The own layout checks on the ECO's layout; the floorplan is judged against
 # the floorplan of 1.0, and the census against its placed netlist
 eco-checks: eco-layout
-	$(ECO_MAKE) check-trunk check-clock-slew check-floorplan-final check-vt check-utilization cell-census
+	$(ECO_MAKE) -k check-trunk check-clock-slew check-floorplan-final check-vt check-utilization cell-census
 
 # The abstract of the ECO's layout must equal that of 1.0 but for its header
 eco-handoff: eco-layout
