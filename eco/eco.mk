@@ -18,7 +18,7 @@ ECO_MAKE = $(MAKE) --no-print-directory DESIGN_JSON=eco/design.json SYNTH_DIR=$(
     ECO_INPUTS="$(BASE_FLOW)/final.odb $(ECO_DIR)/late_eco_points.tcl $(ECO_DIR)/patch/tw_late_patch.v flow/late_eco.tcl" \
     ECO_ENV="ECO_BASE_DB=$(BASE_FLOW)/final.odb ECO_POINTS=$(ECO_DIR)/late_eco_points.tcl ECO_PATCH=$(ECO_DIR)/patch/tw_late_patch.v"
 
-.PHONY: eco-src eco-synth eco-layout eco-checks eco-handoff eco-signoff eco-bench ci-eco test-eco-lef
+.PHONY: eco-src eco-synth eco-layout eco-checks eco-handoff eco-signoff eco-bench ci-eco test-eco-lef eco-timing-summary
 
 # ============================================================================
 # Patched sources
@@ -106,3 +106,7 @@ eco-signoff:
 # checks on the patched copy
 ci-eco: eco-src
 	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench --out $(ECO_DIR)/signoff_ci
+
+# Aging-derated timing of the ECO's layout, for example RUN=s12
+eco-timing-summary:
+	$(ECO_MAKE) timing-summary RUN=$(RUN)
