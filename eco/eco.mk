@@ -18,7 +18,7 @@ ECO_MAKE = $(MAKE) --no-print-directory DESIGN_JSON=eco/design.json SYNTH_DIR=$(
     ECO_INPUTS="$(BASE_FLOW)/final.odb $(ECO_DIR)/late_eco_points.tcl $(ECO_DIR)/patch/tw_late_patch.v flow/late_eco.tcl" \
     ECO_ENV="ECO_BASE_DB=$(BASE_FLOW)/final.odb ECO_POINTS=$(ECO_DIR)/late_eco_points.tcl ECO_PATCH=$(ECO_DIR)/patch/tw_late_patch.v"
 
-.PHONY: eco-src eco-synth eco-layout eco-checks eco-handoff eco-signoff eco-bench ci-eco test-eco-lef eco-timing-summary
+.PHONY: eco-src eco-synth eco-layout eco-checks eco-handoff eco-signoff eco-bench ci-eco test-eco-lef eco-timing-summary test-eco-bench
 
 # ============================================================================
 # Patched sources
@@ -110,3 +110,17 @@ ci-eco: eco-src
 # Aging-derated timing of the ECO's layout, for example RUN=s12
 eco-timing-summary:
 	$(ECO_MAKE) timing-summary RUN=$(RUN)
+
+# The patched bench on the RTL of 1.0: the new tests in review2 and edges
+# must fail there with their mismatches printed, and every other run pass
+BASE_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+test-eco-bench: eco-src
+	@rm -rf $(ECO_DIR)/bench_1_0
+	@if $(ECO_MAKE) probe-bench RTL="$(BASE_RTL)" CHECKS_DIR=$(ECO_DIR)/bench_1_0 > $(ECO_DIR)/bench_1_0.log 2>&1; then \
+	    echo "test-eco-bench: the RTL of 1.0 passed the patched bench"; exit 1; fi; \
+	failed=$$(sed -n 's/^probe-bench: \(.*\) failed.*/\1/p' $(ECO_DIR)/bench_1_0.log | tr '\n' ' '); \
+	if [ "$$failed" != "test_edges test_review2 " ]; then \
+	    tail -5 $(ECO_DIR)/bench_1_0.log; echo "test-eco-bench: runs that failed on 1.0: $$failed, expected edges and review2"; exit 1; fi; \
+	for run in edges review2; do grep -m1 "BENCH ERROR.*late reads" $(ECO_DIR)/bench_1_0/probe_bench/test_$$run.log | cut -c1-220; done; \
+	echo "test-eco-bench: edges and review2 fail on the RTL of 1.0 as expected"
