@@ -145,7 +145,7 @@ foreach cell $patch_cells {
     if {$flop ne $master} { set master $flop }
     set lib_master [[ord::get_db] findMaster $master]
     if {$lib_master eq "NULL"} { error "late_eco: no master $master" }
-    set inst_name [expr {[string match DFF* $master] ? "u_expire.[string map {[ \\[ ] \\]} $name]" : "eco_late_$name"}]
+    set inst_name [expr {[string match SDF* $master] ? "u_expire.[string map {[ \\[ ] \\]} $name]" : "eco_late_$name"}]
     set inst [odb::dbInst_create $block $lib_master $inst_name]
     dict for {pin net_name} $pins {
         if {[dict exists $port_nets $net_name]} {
@@ -380,79 +380,81 @@ puts [format "late_eco: routed, worst setup %.1f ps, hold %.1f ps" [sta::worst_s
 # Repair
 # ============================================================================
 # Repair may size and buffer the patch and the nets that the ECO touched;
-# every other cell and net of 1.0 is held as it is.
-if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
-    set held_insts {}
-    set held_nets {}
-    foreach inst [$block getInsts] {
-        if {[dict exists $before [$inst getName]] && ![$inst isDoNotTouch]} {
-            $inst setDoNotTouch 1
-            lappend held_insts $inst
-        }
+# every other cell and net of 1.0 is held as it is. It always runs, with the
+# margins of the 1.0 route: the router reads hold about 10 ps more kindly
+# than the sign-off, and the new chain links need slew repair.
+with_output_to_variable limits { report_check_types -max_slew -max_capacitance -violators }
+puts "late_eco: [regexp -all -line {\(VIOLATED\)} $limits] slew and load limits violated before repair"
+set held_insts {}
+set held_nets {}
+foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held_insts $inst
     }
-    foreach net [$block getNets] {
-        if {![dict exists $touched [$net getName]] && [$net getSigType] ni {POWER GROUND} && ![$net isDoNotTouch]} {
-            $net setDoNotTouch 1
-            lappend held_nets $net
-        }
-    }
-    set patch_state {}
-    foreach inst [$block getInsts] {
-        if {![dict exists $before [$inst getName]]} {
-            dict set patch_state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-        }
-    }
-
-    remove_fillers
-    global_route -start_incremental
-    repair_design
-    repair_timing -setup -setup_margin 0
-    unset_dont_use [get_lib_cells $hold_cells]
-    repair_timing -hold -hold_margin 0
-    set_dont_use [get_lib_cells $hold_cells]
-
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked { $inst setPlacementStatus PLACED }
-
-    # Buffers of the repair take the ECO's prefix too
-    set repaired {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $before $name] || [regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} continue
-        if {![dict exists $patch_state $name]} {
-            $inst rename eco_late_repair_$name
-        } elseif {[dict get $patch_state $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set repaired [$net getName] $net }
-        }
-    }
-    dict for {name net} $repaired {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-        dict set touched $name $net
-    }
-    puts "late_eco: repair touched [dict size $repaired] nets"
-    global_route -end_incremental
-
-    foreach inst $held_insts { $inst setDoNotTouch 0 }
-    foreach net $held_nets { $net setDoNotTouch 0 }
-
-    filler_placement $fill_cells
-    check_placement -verbose
-    detailed_route -output_drc $build_dir/late_eco_drc.rpt {*}$layer_range -verbose 1
-    for {set call 1} {$call < $route_calls && [route_violations $build_dir/late_eco_drc.rpt]} {incr call} {
-        detailed_route -output_drc $build_dir/late_eco_drc.rpt {*}$layer_range -verbose 1
-    }
-    extract_parasitics -ext_model_file $rcx_rules -for_timing
 }
+foreach net [$block getNets] {
+    if {![dict exists $touched [$net getName]] && [$net getSigType] ni {POWER GROUND} && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend held_nets $net
+    }
+}
+set patch_state {}
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+        dict set patch_state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+}
+
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $route_setup_margin
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use [get_lib_cells $hold_cells]
+
+set locked {}
+foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+
+# Buffers of the repair take the ECO's prefix too
+set repaired {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] || [regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} continue
+    if {![dict exists $patch_state $name]} {
+        $inst rename eco_late_repair_$name
+    } elseif {[dict get $patch_state $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set repaired [$net getName] $net }
+    }
+}
+dict for {name net} $repaired {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    dict set touched $name $net
+}
+puts "late_eco: repair touched [dict size $repaired] nets"
+global_route -end_incremental
+
+foreach inst $held_insts { $inst setDoNotTouch 0 }
+foreach net $held_nets { $net setDoNotTouch 0 }
+
+filler_placement $fill_cells
+check_placement -verbose
+detailed_route -output_drc $build_dir/late_eco_drc.rpt {*}$layer_range -verbose 1
+for {set call 1} {$call < $route_calls && [route_violations $build_dir/late_eco_drc.rpt]} {incr call} {
+    detailed_route -output_drc $build_dir/late_eco_drc.rpt {*}$layer_range -verbose 1
+}
+extract_parasitics -ext_model_file $rcx_rules -for_timing
 
 set moved 0
 dict for {name state} $before {
