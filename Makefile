@@ -405,8 +405,8 @@ $(SUMMARY_DIR)/%.txt: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef $(SDC) flow/t
 timing-summary: $(SUMMARY_FIGURES) flow/timing_summary.py
 	@test -n "$(RUN)" || { echo "timing-summary: name the run, for example RUN=s09"; exit 1; }
 	python3 flow/timing_summary.py --run $(RUN) --commit $(COMMIT) --build $(FLOW_DIR) \
-	    $(SUMMARY_DIR) $(SUMMARY_DIR)/timing_summary.rst
-	cp $(SUMMARY_DIR)/timing_summary.rst $(SUMMARY_DOC)
+	    $(SUMMARY_DIR) $(SUMMARY_DIR)/$(notdir $(SUMMARY_DOC))
+	cp $(SUMMARY_DIR)/$(notdir $(SUMMARY_DOC)) $(SUMMARY_DOC)
 
 # ============================================================================
 # Sign-off
