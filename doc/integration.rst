@@ -316,3 +316,42 @@ The known weaknesses of the design are listed in the README
 addition that the IR figures of section 3 are estimates, that the SPEF is
 one extraction read at every corner, and that the abstract leaves no layer
 free over the L, Pad included.
+
+9. Release 1.1
+==============
+
+Release 1.1 is an ECO on the routed layout of release 1.0 (run s13), and
+``make eco-handoff`` writes its views to ``build/eco/handoff``, read back as
+in section 7. The outline, the notch, the 288 signal pins and the supply
+straps are those of 1.0: the abstract of 1.1 equals that of 1.0 in each,
+and a top placed and routed against 1.0 takes 1.1 unchanged. The table
+gives what differs for a top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.0 (s13)
+     - 1.1 (s13)
+   * - Worst setup and hold slack inside the block, sign-off
+     - +68.7 ps, +10.0 ps
+     - +37.7 ps, +9.0 ps
+   * - Scan chains 0 to 6 (``clk``)
+     - 1,958 or 1,959 flops
+     - 1,963 flops each
+   * - Flops on the chains
+     - 13,799
+     - 13,832
+   * - Power, sustained mix
+     - 49.9 mW
+     - 49.9 mW
+
+The longest chain of 1.1 takes 1,963 shift cycles, 19.6 us at 100 MHz. The
+netlist, SPEF and Liberty views change with the ECO's cells, so a top that
+times the block flat or as one cell takes the views of 1.1. The *Denebola-TW
+timing summary, run s13* (``doc/timing_summary_1_1.rst``) gives the slack at
+the ports and clocks of the 1.1 layout. The sign-off's IR drop on VDD is
+1.03% on both layouts. The ECO's registers join existing leaf nets of the
+clock tree beside the registers they follow, so the tree keeps its buffers,
+but the insertion delays of section 4.2 were not measured again on the 1.1
+layout.

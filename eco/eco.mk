@@ -18,7 +18,7 @@ ECO_MAKE = $(MAKE) --no-print-directory DESIGN_JSON=eco/design.json SYNTH_DIR=$(
     ECO_INPUTS="$(BASE_FLOW)/final.odb $(ECO_DIR)/late_eco_points.tcl $(ECO_DIR)/patch/tw_late_patch.v flow/late_eco.tcl" \
     ECO_ENV="ECO_BASE_DB=$(BASE_FLOW)/final.odb ECO_POINTS=$(ECO_DIR)/late_eco_points.tcl ECO_PATCH=$(ECO_DIR)/patch/tw_late_patch.v"
 
-.PHONY: eco-src eco-synth eco-layout eco-checks eco-handoff eco-signoff eco-bench ci-eco test-eco-lef eco-timing-summary test-eco-bench
+.PHONY: eco-src eco-synth eco-layout eco-checks eco-handoff eco-signoff eco-bench ci-eco test-eco-lef eco-timing-summary test-eco-bench eco-picture
 
 # ============================================================================
 # Patched sources
@@ -124,3 +124,7 @@ test-eco-bench: eco-src
 	    tail -5 $(ECO_DIR)/bench_1_0.log; echo "test-eco-bench: runs that failed on 1.0: $$failed, expected edges and review2"; exit 1; fi; \
 	for run in edges review2; do grep -m1 "BENCH ERROR.*late reads" $(ECO_DIR)/bench_1_0/probe_bench/test_$$run.log | cut -c1-220; done; \
 	echo "test-eco-bench: edges and review2 fail on the RTL of 1.0 as expected"
+
+# The README's map of the ECO's cells on the block
+eco-picture: $(ECO_FLOW)/final.def flow/eco_picture.py
+	python3 flow/eco_picture.py $(ECO_FLOW)/final.def doc/layout_1_1.png

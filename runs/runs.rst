@@ -237,6 +237,36 @@ overflow and the router's DRC count.
      - 0
      - 100,433
      - 13,250
+   * - s12
+     - 2a54041 (release 1.1 ECO on the layout of 1.0)
+     - 1.0 sign-off, then ECO sign-off, stopped
+     - 1.0: +68.7; ECO: met
+     - 0.0
+     - 1.0: +10.0; ECO: -0.9
+     - 0
+     - --
+     - 100,709 (ECO)
+     - --
+   * - s13
+     - 664e40e (release 1.1 ECO), 1.0 and 1.1
+     - whole sign-off of both with ``--record``
+     - 1.0: +68.7; ECO: +37.7
+     - 0.0
+     - 1.0: +10.0; ECO: +9.0
+     - 0
+     - 0
+     - 100,753 (ECO)
+     - 13,291 (ECO)
+   * - s14
+     - 664e40e, release 1.1
+     - ECO release check on the build of s13
+     - +37.7
+     - 0.0
+     - +9.0
+     - 0
+     - 0
+     - 100,753
+     - 13,291
 
 Runs b04 and b07 are trial builds of the back end on RTL that was still
 changing; their timing is the router's own extraction at SS. Run s01 is the
@@ -251,7 +281,7 @@ above its goal.
 Records of the runs: ``p01_first_placement.rst``, ``p03_chain_address.rst``,
 ``p05_placed_timing_met.rst``, ``b01_back_end.rst``, ``s01_first_signoff.rst``,
 ``p06_insert_stage.rst``, ``s04_grid_and_rules.rst``, ``s05_s06_signoff.rst``,
-``s07_s08_signoff.rst``, ``s09_s11_release.rst``. From run s04 on, the
+``s07_s08_signoff.rst``, ``s09_s11_release.rst``, ``s12_s14_release_1_1.rst``. From run s04 on, the
 sign-off rows give the sign-off's own figures: worst setup and hold slack
 over all corners and modes, and the DRC deck's judged markers. Overflow is
 the global router's count after its last repair, and detailed routing of
@@ -267,3 +297,9 @@ probes moved to a build of their own, is the whole ``make signoff`` of
 release 1.0, and run s11 the release check on its build, which gives the
 same figures; the layout of both is that of b10 and s09.
 Both end in SIGNOFF PASS, s11 with the release bars and nothing open.
+
+Runs s12 to s14 are release 1.1, the ECO on the routed layout of 1.0. Run s12
+signed off 1.0 and was stopped in the ECO's sign-off, which failed its
+parasitics, transition and hold checks. Run s13, with those fixed, is the
+whole ``make signoff`` of both releases, and run s14 the release check of
+the ECO configuration on its build.
