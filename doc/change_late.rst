@@ -155,12 +155,13 @@ cells, and the ECO's own targets allow half of the estimate again for it:
 * cells added: at most 414 (276 x 1.5);
 * nets rerouted: at most 700 (470 x 1.5).
 
-The 276 cells take 37.5 um2 in the layout, 12.0 um2 of it in the 33 scan
-flops. The layout of 1.0 stands at 58.95% placed utilization of the L core,
-against the flow's limit of 59%, which leaves 24.5 um2. The registers, the
-23-bit block comparison that the deferral rule needs for every due tick, and
-the age update alone come to more than that, so the ECO's layout ends at
-59.03%, over the limit by 0.03 points. Routing and timing close on it.
+In the layout of run s13 the patch's 276 cells and 44 cells of repair take
+40.8 um2, 12.0 um2 of it in the 33 scan flops. The layout of 1.0 stands at
+58.95% placed utilization of the L core, against the flow's limit of 59%,
+which leaves 24.5 um2. The registers, the 23-bit block comparison that the
+deferral rule needs for every due tick, and the age update alone come to
+more than that, so the ECO's layout ends at 59.03%, over the limit by 0.03
+points. Routing and timing close on it.
 
 4. Bench
 ========
