@@ -199,4 +199,15 @@ keeps ``E'`` across a block (queue 10).
 Run s14: release check
 ======================
 
-RELEASE_CHECK_RESULT
+The release check on the build of s13 ended in SIGNOFF PASS with the
+release bars and nothing open, its record check comparing the ECO's figures
+with those that s13 wrote to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed
+   PASS  goals        7 of 7 items passed
+   PASS  record       27 of 27 items passed, 0 s
+   SIGNOFF PASS timer_wheel-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``signoff/pending`` is empty for both configurations.
