@@ -148,7 +148,7 @@ clean-flow:
 ci-bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants
 
-ci: ci-bench ci-eco test-eco-bench probe-bench test-probe-bench ci-flow equiv xprop test-xprop scan-shift test-scan-shift test-checks
+ci: ci-bench ci-eco test-eco-bench test-eco-defer probe-bench test-probe-bench ci-flow equiv xprop test-xprop scan-shift test-scan-shift test-checks
 
 # ============================================================================
 # Back end

@@ -18,7 +18,7 @@ ECO_MAKE = $(MAKE) --no-print-directory DESIGN_JSON=eco/design.json SYNTH_DIR=$(
     ECO_INPUTS="$(BASE_FLOW)/final.odb $(ECO_DIR)/late_eco_points.tcl $(ECO_DIR)/patch/tw_late_patch.v flow/late_eco.tcl" \
     ECO_ENV="ECO_BASE_DB=$(BASE_FLOW)/final.odb ECO_POINTS=$(ECO_DIR)/late_eco_points.tcl ECO_PATCH=$(ECO_DIR)/patch/tw_late_patch.v"
 
-.PHONY: eco-src eco-synth eco-layout eco-checks eco-handoff eco-signoff eco-bench ci-eco test-eco-lef eco-timing-summary test-eco-bench eco-picture
+.PHONY: eco-src eco-synth eco-layout eco-checks eco-handoff eco-signoff eco-bench ci-eco test-eco-lef eco-timing-summary test-eco-bench test-eco-defer eco-picture
 
 # ============================================================================
 # Patched sources
@@ -124,6 +124,27 @@ test-eco-bench: eco-src
 	    tail -5 $(ECO_DIR)/bench_1_0.log; echo "test-eco-bench: runs that failed on 1.0: $$failed, expected edges and review2"; exit 1; fi; \
 	for run in edges review2; do grep -m1 "BENCH ERROR.*late reads" $(ECO_DIR)/bench_1_0/probe_bench/test_$$run.log | cut -c1-220; done; \
 	echo "test-eco-bench: edges and review2 fail on the RTL of 1.0 as expected"
+
+# The patched bench on the patched RTL without the deferral rule: review2
+# must fail there with a late mismatch, and every other run pass
+ECO_RTL   := $(shell python3 -c "import json; print(' '.join(json.load(open('eco/design.json'))['files']))")
+DEFER_DIR := $(ECO_DIR)/cases/no_defer_rule
+
+test-eco-defer: eco-src
+	@rm -rf $(DEFER_DIR) $(ECO_DIR)/bench_no_defer $(ECO_DIR)/bench_no_defer.log
+	@mkdir -p $(DEFER_DIR)
+	@cp $(ECO_RTL) $(DEFER_DIR)/
+	@sed -f tests/cases/eco/no_defer_rule.sed $(ECO_SRC)/rtl/tw_expire.sv > $(DEFER_DIR)/tw_expire.sv
+	@if cmp -s $(DEFER_DIR)/tw_expire.sv $(ECO_SRC)/rtl/tw_expire.sv; then echo "test-eco-defer: no_defer_rule changes nothing"; exit 1; fi
+	@if $(ECO_MAKE) probe-bench RTL="$(addprefix $(DEFER_DIR)/,$(notdir $(ECO_RTL)))" CHECKS_DIR=$(ECO_DIR)/bench_no_defer \
+	    > $(ECO_DIR)/bench_no_defer.log 2>&1; then \
+	    echo "test-eco-defer: the patched bench passed without the deferral rule"; exit 1; fi; \
+	failed=$$(sed -n 's/^probe-bench: \(.*\) failed.*/\1/p' $(ECO_DIR)/bench_no_defer.log | tr '\n' ' '); \
+	if [ "$$failed" != "test_review2 " ]; then \
+	    tail -5 $(ECO_DIR)/bench_no_defer.log; echo "test-eco-defer: runs that failed without the rule: $$failed, expected review2"; exit 1; fi; \
+	grep -m1 "BENCH ERROR.*late reads" $(ECO_DIR)/bench_no_defer/probe_bench/test_review2.log | cut -c1-220 || { \
+	    echo "test-eco-defer: review2 failed without a late mismatch"; exit 1; }; \
+	echo "test-eco-defer: review2 fails without the deferral rule as expected"
 
 # The README's map of the ECO's cells on the block
 eco-picture: $(ECO_FLOW)/final.def flow/eco_picture.py

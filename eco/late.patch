@@ -531,7 +531,7 @@ index 8c75e3d..c84d4b6 100644
  
      // Counters restart from zero when the reset ends
 diff --git a/tb/tw_tb.sv b/tb/tw_tb.sv
-index 9039e0b..ad2a437 100644
+index 9039e0b..cde1c97 100644
 --- a/tb/tw_tb.sv
 +++ b/tb/tw_tb.sv
 @@ -253,6 +253,7 @@ module tw_tb;
@@ -787,17 +787,20 @@ index 9039e0b..ad2a437 100644
    // =========================================================================
    // Run review2
    // =========================================================================
-@@ -3167,6 +3322,9 @@ module tw_tb;
+@@ -3167,6 +3322,12 @@ module tw_tb;
      check_counters(1);
      check_credits();
  
 +    // 2b: one queue without credits for more than 4,096 ticks
 +    long_wait();
 +
++    // 2c: a list filled while the mover lags by over 2,048 ticks
++    lagging_deferral();
++
      // 4: delay 0 and 1 taken in every cycle around a synchronized tick
      keepup = 1;
      strict = 1;
-@@ -3418,6 +3576,127 @@ module tw_tb;
+@@ -3418,6 +3579,243 @@ module tw_tb;
      check_credits();
    endtask
  
@@ -916,6 +919,122 @@ index 9039e0b..ad2a437 100644
 +    drain(4000);
 +    foreach (after[i]) expect_event(after[i], "review2: timer of queue 5 due after its credits came back");
 +    sched_cap[LONG_QUEUE] = 32;
++    scheduler_reset(12);
++    wait_cycles(60);
++    check_counters(1);
++    check_credits();
++  endtask
++
++  // =========================================================================
++  // A waiting list filled while the mover lags (review2)
++  // =========================================================================
++
++  // Queue 6 gets no credits. Its eight timers are due at E' = m - 2100, with
++  // m a multiple of 1,024, and are armed ahead of 4,000 timers of queues with
++  // credits due at the same tick, so they sit at the tail of that due list.
++  // Re-arms of 32 far timers on both link banks run all through the walk,
++  // which holds the mover to about 5 cycles a timer. Two timers of queue 6
++  // fill its FIFO and six are deferred into an empty list between m and
++  // m + 1000, over 2,048 ticks late. The credits come back with now held at
++  // m + 2040, so the list has passed one multiple of 1,024 and is not old.
++  // The six are then 4,140 ticks late and must read 255, where the low bits
++  // of E' alone would give 44.
++  //
++  // POSITION runs ahead of the walk, since the mover detaches the empty
++  // slots behind the due list while it walks that list. The lag is read from
++  // CNT_DEFERRED instead, which only queue 6 raises.
++  localparam int LAG_QUEUE  = 6;
++  localparam int LAG_TIMERS = 8;
++  localparam int LAG_BURST  = 4000;
++  localparam int LAG_AHEAD  = 2100;
++  localparam int LAG_HOLD   = 2040;
++  localparam int LAG_LAST   = 1000;
++
++  task automatic lagging_deferral();
++    longint    m, due, far_due, freed, deferred_base, deferred, clear_at, first_at;
++    bit [31:0] timers[$];
++    int        rearms, checked;
++
++    for (int q = 0; q < QUEUES; q++) begin
++      sched_cap[q]  = (q == LAG_QUEUE) ? 2 : 32;
++      sched_hold[q] = (q == LAG_QUEUE);
++    end
++    scheduler_reset(12);
++    wait_cycles(60);
++    m       = EPOCH + 64'h0030_0000;
++    due     = m - LAG_AHEAD;
++    far_due = m + LAG_AHEAD;
++    set_now(32'(due - 200));
++    read_counter(CNT_DEFERRED, deferred_base);
++    keepup = 1;
++    strict = 0;
++
++    // queue 6 first, so that the walk reaches it last
++    for (int i = 0; i < LAG_TIMERS; i++) timers.push_back(push_arm(bank_timer(1, 2040 + i), 32'd200, LAG_QUEUE));
++    for (int i = 0; i < LAG_BURST; i++) void'(push_arm(bank_timer(i / 2000, i % 2000), 32'd200, i % 5));
++    for (int i = 0; i < 32; i++) void'(push_arm(bank_timer(i % 2, 2008 + i / 2), 32'(far_due - sb.now_ext), 8));
++    wait_commands();
++
++    // Ticks every 8 cycles instead of 800, so that the mover falls behind.
++    // A reading of CNT_DEFERRED taken from now = m on that finds no deferral
++    // shows that the list was empty at the step of m.
++    keepup         = 0;
++    rearms         = 0;
++    clear_at       = 0;
++    first_at       = 0;
++    auto_tick_stop = m + LAG_LAST;
++    auto_tick      = 1;
++    while (sb.now_ext < m + LAG_LAST) begin
++      longint issued = sb.now_ext;
++      while (cmd_q.size() < 16) begin
++        void'(push_arm(bank_timer(rearms % 2, 2008 + (rearms / 2) % 16), 32'(far_due - sb.now_ext), 8));
++        rearms++;
++      end
++      read_counter(CNT_DEFERRED, deferred);
++      if (deferred == deferred_base) clear_at = issued;
++      else if (first_at == 0) first_at = sb.now_ext;
++    end
++    auto_tick      = 0;
++    auto_tick_stop = 0;
++    wait_until(last_planned_toggle + 4);
++    read_counter(CNT_DEFERRED, deferred);
++    wait_commands();
++    $display("review2: queue %0d deferred %0d timers, the first seen at now %08x, %0d ticks after E' %08x, with %0d re-arms of far timers",
++             LAG_QUEUE, deferred - deferred_base, first_at[31:0], first_at - due, due[31:0], rearms);
++    if (clear_at < m || deferred - deferred_base != LAG_TIMERS - STAGE_DEPTH)
++      fail($sformatf("review2: queue %0d deferred %0d timers by now %08x, none by %08x, expected %0d between %08x and %08x, so the mover did not lag by %0d to %0d ticks",
++                     LAG_QUEUE, deferred - deferred_base, sb.now_ext[31:0], clear_at[31:0], LAG_TIMERS - STAGE_DEPTH,
++                     m[31:0], m[31:0] + LAG_LAST, LAG_AHEAD, LAG_AHEAD + LAG_LAST));
++    sb.counter_written(CNT_DEFERRED, deferred);
++
++    tick_to(m + LAG_HOLD, 8);
++    wait_until(last_planned_toggle + 40);
++    freed = sb.now_ext;
++    sched_hold[LAG_QUEUE] = 0;
++    wait_queue(LAG_QUEUE, 4000, "review2: queue 6 freed");
++
++    // the two timers of the FIFO have no staging bound and are only listed
++    checked = 0;
++    foreach (timers[i]) begin
++      tw_arming a = arming(timers[i]);
++      if (a == null || a.state != ARM_SEEN) begin
++        fail($sformatf("review2: no event of timer %0d of queue %0d", bank_timer(1, 2040 + i), LAG_QUEUE));
++        continue;
++      end
++      $display("review2: queue %0d timer %0d due %08x, credits back at now %08x, %0d or more ticks late at staging: late reads %0d",
++               LAG_QUEUE, a.id, a.due_min[31:0], freed[31:0], a.stage_lateness, a.seen_late);
++      if (a.stage_lateness < 256) continue;
++      checked++;
++      if (a.seen_late != 255)
++        fail($sformatf("review2: timer %0d of queue %0d, due %08x and deferred over 2,048 ticks late, %0d or more ticks late at staging: late reads %0d, expected 255",
++                       a.id, LAG_QUEUE, a.due_min[31:0], a.stage_lateness, a.seen_late));
++    end
++    if (checked < LAG_TIMERS - STAGE_DEPTH)
++      fail($sformatf("review2: only %0d events of queue %0d were staged 256 or more ticks late", checked, LAG_QUEUE));
++
++    tick_to(far_due + 30, 8);
++    drain(20000);
++    sched_cap[LAG_QUEUE] = 32;
 +    scheduler_reset(12);
 +    wait_cycles(60);
 +    check_counters(1);
