@@ -155,13 +155,13 @@ cells, and the ECO's own targets allow half of the estimate again for it:
 * cells added: at most 414 (276 x 1.5);
 * nets rerouted: at most 700 (470 x 1.5).
 
-In the layout of run s13 the patch's 276 cells and 44 cells of repair take
-40.8 um2, 12.0 um2 of it in the 33 scan flops. The layout of 1.0 stands at
-58.95% placed utilization of the L core, against the flow's limit of 59%,
-which leaves 24.5 um2. The registers, the 23-bit block comparison that the
-deferral rule needs for every due tick, and the age update alone come to
-more than that, so the ECO's layout ends at 59.03%, over the limit by 0.03
-points. Routing and timing close on it.
+In the layout of runs s13 and s15 the patch's 276 cells and 44 cells of
+repair take 40.8 um2, 12.0 um2 of it in the 33 scan flops. The layout of 1.0
+stands at 58.95% placed utilization of the L core, against the flow's limit
+of 59%, which leaves 24.5 um2. The registers, the 23-bit block comparison
+that the deferral rule needs for every due tick, and the age update alone
+come to more than that, so the ECO's layout ends at 59.03%, over the limit
+by 0.03 points. Routing and timing close on it.
 
 4. Bench
 ========
@@ -171,3 +171,20 @@ own description. They hold one queue without credits for more than 4,096
 ticks with a mix of waiting timers, and check that every event of that queue
 that is 256 or more ticks late reads 255, and a list that has been non-empty
 for just under 1,024 ticks gives the exact figure.
+
+A third test fills a list while the mover lags. Queue 6 gets no credits, and
+its eight timers are due 2,100 ticks before a multiple ``m`` of 1,024, at the
+tail of a due list of 4,000 timers of other queues. With a tick every 8
+cycles and re-arms of far timers all through the walk, the mover reaches
+them only after ``m``, so six of them join an empty list more than 2,048
+ticks late and keep the low bits of ``now - 1024``. Their credits come back
+at ``m + 2040``, before the list is old, when they are 4,140 ticks late.
+They must read 255, where the low bits of ``E'`` would give 44. The test
+reads the deferral counter to check that the list was still empty at ``m``
+and filled before ``m + 1000``, and fails the run otherwise.
+
+``make test-eco-bench`` runs the patched bench on the RTL of 1.0, where
+``edges`` and ``review2`` must fail with the mismatch printed. ``make
+test-eco-defer`` runs it on a copy of the patched RTL without the deferral
+rule, where ``review2`` must fail with a reading of 44. Both are part of
+``make ci``.

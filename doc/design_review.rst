@@ -330,12 +330,15 @@ finding as it was raised, with the outcome in this design.
        passes, because the choice of due bits shows only for a timer
        deferred far late that then waits long.
      - low
-     - Partly covered: ``review2`` defers 616 timers more than 512 ticks
-       late, which takes the rule's branch, and ``edges`` checks that a
-       timer 21 ticks late across a 512-tick block keeps ``E'``. A copy
-       without the rule reads short only when the mover lags more than
-       2,048 ticks, which no bench test reaches. Listed as open.
-     - ``review2``, ``edges``
+     - Covered: ``review2`` defers 616 timers more than 512 ticks late,
+       which takes the rule's branch, and ``edges`` checks that a timer 21
+       ticks late across a 512-tick block keeps ``E'``. A copy without the
+       rule reads short only when the mover lags more than 2,048 ticks, so
+       ``review2`` also defers six timers into an empty list with the mover
+       about 2,500 ticks behind and frees them before the list is old,
+       4,140 ticks late. They read 255, and the copy without the rule reads
+       44 (``make test-eco-defer``).
+     - ``review2``, ``edges``, ``make test-eco-defer``
 
 These cases came out as the datasheet states: a list that empties for one
 cycle and refills (the age clears), a list emptied and refilled at one edge

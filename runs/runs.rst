@@ -267,6 +267,26 @@ overflow and the router's DRC count.
      - 0
      - 100,753
      - 13,291
+   * - s15
+     - 82fb364 (bench test of the deferral rule), 1.0 and 1.1
+     - whole sign-off of both with ``--record``
+     - 1.0: +68.7; ECO: +37.7
+     - 0.0
+     - 1.0: +10.0; ECO: +9.0
+     - 0
+     - 0
+     - 100,753 (ECO)
+     - 13,291 (ECO)
+   * - s16
+     - 82fb364, release 1.1
+     - ECO release check on the build of s15
+     - +37.7
+     - 0.0
+     - +9.0
+     - 0
+     - 0
+     - 100,753
+     - 13,291
 
 Runs b04 and b07 are trial builds of the back end on RTL that was still
 changing; their timing is the router's own extraction at SS. Run s01 is the
@@ -281,7 +301,8 @@ above its goal.
 Records of the runs: ``p01_first_placement.rst``, ``p03_chain_address.rst``,
 ``p05_placed_timing_met.rst``, ``b01_back_end.rst``, ``s01_first_signoff.rst``,
 ``p06_insert_stage.rst``, ``s04_grid_and_rules.rst``, ``s05_s06_signoff.rst``,
-``s07_s08_signoff.rst``, ``s09_s11_release.rst``, ``s12_s14_release_1_1.rst``. From run s04 on, the
+``s07_s08_signoff.rst``, ``s09_s11_release.rst``, ``s12_s14_release_1_1.rst``,
+``s15_s16_deferral_test.rst``. From run s04 on, the
 sign-off rows give the sign-off's own figures: worst setup and hold slack
 over all corners and modes, and the DRC deck's judged markers. Overflow is
 the global router's count after its last repair, and detailed routing of
@@ -302,4 +323,6 @@ Runs s12 to s14 are release 1.1, the ECO on the routed layout of 1.0. Run s12
 signed off 1.0 and was stopped in the ECO's sign-off, which failed its
 parasitics, transition and hold checks. Run s13, with those fixed, is the
 whole ``make signoff`` of both releases, and run s14 the release check of
-the ECO configuration on its build.
+the ECO configuration on its build. Runs s15 and s16 repeat s13 and s14 after
+the bench gained a test of the deferral rule; the layouts and their figures
+are those of s13.
