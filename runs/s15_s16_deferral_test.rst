@@ -2,9 +2,9 @@
 .. s15_s16_deferral_test.rst  Release 1.1 signed off again with a deferral test
 .. ----------------------------------------------------------------------------
 
-==================================================
+===================================================
 Runs s15 and s16: a bench test of the deferral rule
-==================================================
+===================================================
 
 Runs s13 and s14 signed off release 1.1, but the bench did not tell the
 deferral rule apart: a copy of the patched RTL that always keeps the low
