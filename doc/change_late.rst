@@ -149,19 +149,33 @@ Scan                        one link of a clk chain for each new flop
 The ECO taps 135 register outputs (16 + 32 + 6 + 69 + 5 + 7), cuts 20 nets,
 each of which becomes two, joins the 33 registers to 8 clock leaf nets and
 breaks 33 chain links. With one net for each patch cell's output, about 470
-nets are routed anew. Repair after the ECO may add buffers and resize patch
-cells, and the ECO's own targets allow half of the estimate again for it:
+nets are routed anew.
+
+The layout of 1.0 stands at 58.95% placed utilization of the L core (cells,
+taps and memories over 48,092.1 um2), 24.7 um2 under the flow's limit of
+59%. The patch's 276 cells and 44 cells of repair took 40.8 um2 in the
+layout of runs s13 and s15, 12.0 um2 of it in the 33 scan flops, and left
+that layout at 59.03%, over the limit. The registers, the 23-bit block
+comparison that the deferral rule needs for every due tick and the age
+update alone take more than 24.7 um2, so no mapping of the patch fits
+beside 1.0 as it stands.
+
+The ECO therefore frees area in 1.0 itself, after its repair: buffers and
+inverters off the clock tree are sized down in their places, the largest
+saving first, until the cells fit under the limit with 2 um2 to spare. A
+smaller size is kept only where the cell's output keeps 50 ps of setup
+slack, the slew at its loads stays within 85 ps (the constraints allow
+100), no slew or load limit is newly broken and the worst hold slack does
+not fall. A mirrored cell is set back on its lower-left corner, so no cell
+of 1.0 moves. In the layout of 1.0, 137 buffers of sixteen drives and 186
+of twelve have over 150 ps of setup slack at their outputs; sized down to
+two to five drives, each frees about 0.2 um2. Freeing 16.1 um2 and the margin
+thus takes about 90 of them and 180 nets. The ECO's own targets allow half
+of the estimate again:
 
 * cells added: at most 414 (276 x 1.5);
-* nets rerouted: at most 700 (470 x 1.5).
-
-In the layout of runs s13 and s15 the patch's 276 cells and 44 cells of
-repair take 40.8 um2, 12.0 um2 of it in the 33 scan flops. The layout of 1.0
-stands at 58.95% placed utilization of the L core, against the flow's limit
-of 59%, which leaves 24.5 um2. The registers, the 23-bit block comparison
-that the deferral rule needs for every due tick, and the age update alone
-come to more than that, so the ECO's layout ends at 59.03%, over the limit
-by 0.03 points. Routing and timing close on it.
+* cells of 1.0 sized down: at most 135 (90 x 1.5);
+* nets rerouted: at most 975 (650 x 1.5).
 
 4. Bench
 ========

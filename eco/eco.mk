@@ -147,5 +147,5 @@ test-eco-defer: eco-src
 	echo "test-eco-defer: review2 fails without the deferral rule as expected"
 
 # The README's map of the ECO's cells on the block
-eco-picture: $(ECO_FLOW)/final.def flow/eco_picture.py
-	python3 flow/eco_picture.py $(ECO_FLOW)/final.def doc/layout_1_1.png
+eco-picture: $(ECO_FLOW)/final.def $(BASE_FLOW)/final.def flow/eco_picture.py
+	python3 flow/eco_picture.py $(ECO_FLOW)/final.def $(BASE_FLOW)/final.def doc/layout_1_1.png

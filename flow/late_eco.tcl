@@ -424,6 +424,139 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 
+# ============================================================================
+# Area recovery
+# ============================================================================
+# The layout of 1.0 stands 24.7 um2 under the flow's placed-utilization
+# limit, less than the patch and its repair take. Buffers and inverters of
+# 1.0 off the clock tree are sized down in place, the largest saving first,
+# until the cells fit under the limit with recovery_margin um2 to spare. A
+# smaller size is kept only where the cell's output keeps
+# recovery_setup_margin ps of setup slack, the slew at its loads stays
+# within recovery_slew_limit ps (the constraints allow 100), no slew or load
+# limit is newly broken and the worst hold slack stays at or above the worst of the
+# repaired layout or hold_margin, whichever is lower; otherwise the next
+# larger size is tried, and the cell keeps its own if none serves. Every
+# net on a resized cell is routed anew.
+set recovery_margin       2.0
+set recovery_setup_margin 50.0
+set recovery_slew_limit   85.0
+source [file join [file dirname [info script]] utilization.tcl]
+set limit_um2 [expr {($target_util + $util_growth) * [lindex [l_core_utilization] 1]}]
+
+proc used_um2 {} {
+    lassign [l_core_utilization] share core cells taps macros
+    expr {$cells + $taps + $macros}
+}
+
+proc master_um2 {master} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}
+}
+
+# Buffer and inverter masters by family (kind and threshold voltage), the
+# fractional drives and delay cells aside, as the flow's own list bars them
+set families {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[regexp {^(BUF|INV)x[0-9]+f?_ASAP7_75t_(R|L|SL)$} [$master getName] - kind vt]} {
+            dict lappend families $kind$vt $master
+        }
+    }
+}
+
+set clock_nets {}
+foreach port $clock_ports {
+    foreach net [clock_network $port] { dict set clock_nets [$net getName] 1 }
+}
+
+set candidates {}
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} continue
+    if {![regexp {^(BUF|INV)x[0-9]+f?_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] - kind vt]} continue
+    set on_clock 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [dict exists $clock_nets [$net getName]]} { set on_clock 1 }
+    }
+    if {$on_clock} continue
+    set area [master_um2 [$inst getMaster]]
+    set smaller {}
+    foreach master [dict get $families $kind$vt] {
+        if {[master_um2 $master] < $area - 1e-6} { lappend smaller [list [master_um2 $master] $master] }
+    }
+    if {![llength $smaller]} continue
+    set smaller [lmap pair [lsort -real -index 0 $smaller] { lindex $pair 1 }]
+    lappend candidates [list [expr {$area - [master_um2 [lindex $smaller 0]]}] $inst $smaller]
+}
+set candidates [lsort -real -decreasing -index 0 $candidates]
+
+# A mirrored cell keeps its origin when its master changes, so its lower-left
+# corner, which is its place, is set back after the swap
+proc resize_in_place {inst master location} {
+    $inst swapMaster $master
+    $inst setLocation {*}$location
+}
+
+proc worst_load_slew {pins} {
+    set worst 0.0
+    foreach pin $pins { set worst [expr {max($worst, [get_property $pin slew_max])}] }
+    return $worst
+}
+
+proc output_pin {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return [get_pins [$inst getName]/[[$iterm getMTerm] getName]] }
+    }
+}
+
+set hold_floor [expr {min([sta::worst_slack -min], $hold_margin)}]
+set slew_count [sta::max_slew_violation_count]
+set load_count [sta::max_capacitance_violation_count]
+set start_um2  [used_um2]
+set resized    {}
+set recovered  0.0
+set needed     [expr {$start_um2 - ($limit_um2 - $recovery_margin)}]
+foreach candidate $candidates {
+    if {$recovered >= $needed} break
+    lassign $candidate - inst smaller
+    set own [$inst getMaster]
+    set pin [output_pin $inst]
+    set loads [lmap iterm [[[$inst findITerm [get_property $pin name]] getNet] getITerms] {
+        if {[$iterm isInputSignal]} { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] } else continue
+    }]
+    set held [$inst isDoNotTouch]
+    set location [$inst getLocation]
+    $inst setDoNotTouch 0
+    foreach master $smaller {
+        resize_in_place $inst $master $location
+        if {[get_property $pin slack_max] >= $recovery_setup_margin
+            && [worst_load_slew $loads] <= $recovery_slew_limit
+            && [sta::max_slew_violation_count] <= $slew_count
+            && [sta::max_capacitance_violation_count] <= $load_count
+            && [sta::worst_slack -min] >= $hold_floor} {
+            set recovered [expr {$recovered + [master_um2 $own] - [master_um2 $master]}]
+            dict set resized [$inst getName] [list [$own getName] [$master getName]]
+            dict set before [$inst getName] [list [$master getName] [lindex [dict get $before [$inst getName]] 1]]
+            break
+        }
+        resize_in_place $inst $own $location
+    }
+    $inst setDoNotTouch $held
+}
+if {$recovered < $needed} {
+    puts [format "late_eco: area recovery found %.1f of %.1f um2" $recovered $needed]
+}
+puts [format "late_eco: %d cells of 1.0 sized down, %.1f um2 recovered, %.1f um2 of cells against a limit of %.1f" \
+    [dict size $resized] $recovered [used_um2] $limit_um2]
+set recovery_nets {}
+dict for {name sizes} $resized {
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set recovery_nets [$net getName] $net }
+    }
+}
+
 # Buffers of the repair take the ECO's prefix too
 set repaired {}
 foreach inst [$block getInsts] {
@@ -442,7 +575,12 @@ dict for {name net} $repaired {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     dict set touched $name $net
 }
-puts "late_eco: repair touched [dict size $repaired] nets"
+dict for {name net} $recovery_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    dict set touched $name $net
+}
+puts "late_eco: repair touched [dict size $repaired] nets, area recovery [dict size $recovery_nets]"
 global_route -end_incremental
 
 foreach inst $held_insts { $inst setDoNotTouch 0 }

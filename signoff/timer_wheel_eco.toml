@@ -18,22 +18,27 @@ gds   = "build/eco/flow/final.gds"
 # The routed layout of release 1.0 is the start. The clock tree is not kept:
 # the 33 new registers join leaf nets of the tree beside the registers they
 # follow. The netlist and logic are not kept, since the change is a
-# function change, and base_layers is not kept, since new cells take sites
-# that fill held.
+# function change and sizes down buffers of 1.0 in their places to free
+# area, and base_layers is not kept, since new cells take sites that fill
+# held.
 [frozen]
 start  = "build/flow/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "functional ECO: cells are added on free sites and only the nets that they touch are routed anew"
 
 # Targets of the change: half again the change plan's estimate of 276 cells
-# and 470 nets
+# added, 90 cells of 1.0 sized down and 650 nets routed anew
 [[goal]]
 figure = "cells_added"
 max    = 414
 
 [[goal]]
+figure = "cells_resized"
+max    = 135
+
+[[goal]]
 figure = "nets_rerouted"
-max    = 700
+max    = 975
 
 # Modes
 [[mode]]
