@@ -320,7 +320,7 @@ free over the L, Pad included.
 9. Release 1.1
 ==============
 
-Release 1.1 is an ECO on the routed layout of release 1.0 (run s15), and
+Release 1.1 is an ECO on the routed layout of release 1.0 (run s17), and
 ``make eco-handoff`` writes its views to ``build/eco/handoff``, read back as
 in section 7. The outline, the notch, the 288 signal pins and the supply
 straps are those of 1.0: the abstract of 1.1 equals that of 1.0 in each,
@@ -331,11 +331,11 @@ gives what differs for a top.
    :header-rows: 1
 
    * - Item
-     - 1.0 (s15)
-     - 1.1 (s15)
+     - 1.0 (s17)
+     - 1.1 (s17)
    * - Worst setup and hold slack inside the block, sign-off
      - +68.7 ps, +10.0 ps
-     - +37.7 ps, +9.0 ps
+     - +36.7 ps, +10.0 ps
    * - Scan chains 0 to 6 (``clk``)
      - 1,958 or 1,959 flops
      - 1,963 flops each
@@ -349,9 +349,10 @@ gives what differs for a top.
 The longest chain of 1.1 takes 1,963 shift cycles, 19.6 us at 100 MHz. The
 netlist, SPEF and Liberty views change with the ECO's cells, so a top that
 times the block flat or as one cell takes the views of 1.1. The *Denebola-TW
-timing summary, run s15* (``doc/timing_summary_1_1.rst``) gives the slack at
+timing summary, run s17* (``doc/timing_summary_1_1.rst``) gives the slack at
 the ports and clocks of the 1.1 layout. The sign-off's IR drop on VDD is
 1.03% on both layouts. The ECO's registers join existing leaf nets of the
 clock tree beside the registers they follow, so the tree keeps its buffers,
 but the insertion delays of section 4.2 were not measured again on the 1.1
-layout.
+layout. The ECO also sizes down 85 data-path buffers of 1.0 in their places,
+none on the clock tree; the port timing of the 1.1 views includes them.

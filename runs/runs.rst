@@ -287,6 +287,46 @@ overflow and the router's DRC count.
      - 0
      - 100,753
      - 13,291
+   * - b11
+     - 271c280 with a first area-recovery script, not committed
+     - ECO trial on the 1.0 layout of s15, ``frozen`` and timing checks
+     - +37.3
+     - 0.0
+     - +10.0
+     - 0
+     - n/a
+     - 100,753
+     - 13,273
+   * - b12
+     - 271c280 with the ECO script of 6a0dd05
+     - ECO trial as b11
+     - +36.7
+     - 0.0
+     - +10.0
+     - 0
+     - n/a
+     - 100,753
+     - 13,273
+   * - s17
+     - 6a0dd05 (ECO area recovery), 1.0 and 1.1
+     - whole sign-off of both with ``--record``
+     - 1.0: +68.7; ECO: +36.7
+     - 0.0
+     - 1.0: +10.0; ECO: +10.0
+     - 0
+     - 0
+     - 100,753 (ECO)
+     - 13,273 (ECO)
+   * - s18
+     - 6a0dd05, release 1.1
+     - ECO release check on the build of s17
+     - +36.7
+     - 0.0
+     - +10.0
+     - 0
+     - 0
+     - 100,753
+     - 13,273
 
 Runs b04 and b07 are trial builds of the back end on RTL that was still
 changing; their timing is the router's own extraction at SS. Run s01 is the
@@ -302,9 +342,9 @@ Records of the runs: ``p01_first_placement.rst``, ``p03_chain_address.rst``,
 ``p05_placed_timing_met.rst``, ``b01_back_end.rst``, ``s01_first_signoff.rst``,
 ``p06_insert_stage.rst``, ``s04_grid_and_rules.rst``, ``s05_s06_signoff.rst``,
 ``s07_s08_signoff.rst``, ``s09_s11_release.rst``, ``s12_s14_release_1_1.rst``,
-``s15_s16_deferral_test.rst``. From run s04 on, the
-sign-off rows give the sign-off's own figures: worst setup and hold slack
-over all corners and modes, and the DRC deck's judged markers. Overflow is
+``s15_s16_deferral_test.rst``, ``s17_s18_area_recovery.rst``. From run s04
+on, the sign-off rows give the sign-off's own figures: worst setup and hold
+slack over all corners and modes, and the DRC deck's judged markers. Overflow is
 the global router's count after its last repair, and detailed routing of
 s06, s07 and s08 then ended with no violations. Runs s07 and s08 are the
 first to end in SIGNOFF PASS; they changed the bench and the documents only,
@@ -326,3 +366,11 @@ whole ``make signoff`` of both releases, and run s14 the release check of
 the ECO configuration on its build. Runs s15 and s16 repeat s13 and s14 after
 the bench gained a test of the deferral rule; the layouts and their figures
 are those of s13.
+
+Runs b11 and b12 are trial builds of the ECO with area recovery on the 1.0
+layout of s15, judged by the sign-off's ``frozen`` and timing checks alone:
+b11 failed ``frozen`` (36 mirrored cells moved) and ``electrical`` (8 pins
+over the 100 ps slew limit), and b12, with both fixed, passed them. Run s17
+is the whole ``make signoff`` of both releases with area recovery, the first
+in which every own check passes on the ECO's layout, and run s18 the release
+check of the ECO configuration on its build.

@@ -36,16 +36,16 @@ timer_wheel-eco,bench_r4_cmd_wait_max_cycles,21
 timer_wheel-eco,bench_r7_slot_after_cascade_cycles,520
 timer_wheel-eco,bench_rearm_per_kcycle,56
 timer_wheel-eco,bench_slot256_cycles,519
-timer_wheel-eco,cell_area_um2,13291.1
+timer_wheel-eco,cell_area_um2,13273
 timer_wheel-eco,core_area_um2,64024
 timer_wheel-eco,die_area_um2,64166.6
 timer_wheel-eco,excepted_endpoints,12
 timer_wheel-eco,exceptions,14
-timer_wheel-eco,hold_slack_ns,0.00898
+timer_wheel-eco,hold_slack_ns,0.010033
 timer_wheel-eco,max_delays_ns,5.625
 timer_wheel-eco,period_ns,1.25
-timer_wheel-eco,power_mw,49.9178
-timer_wheel-eco,setup_slack_ns,0.037675
+timer_wheel-eco,power_mw,49.8847
+timer_wheel-eco,setup_slack_ns,0.036655
 timer_wheel-eco,synth_cells,72702
 timer_wheel-eco,timed_endpoints,56508
-timer_wheel-eco,wire_length_um,644740
+timer_wheel-eco,wire_length_um,644734
