@@ -7,3 +7,10 @@
 proc hold_net_layers {nets layers} {
     set_net_routing -layers $layers [lmap net $nets { $net getName }]
 }
+
+# Gives the setup slack beyond the repair aims to area and power, in
+# timing-driven placement and in setup repair; kept in the database for the
+# stages after it
+proc spend_slack_for_area {} {
+    set_opt_config -spend_slack 1
+}

@@ -47,13 +47,26 @@ read_sdc -read_dir /opt/signoff $sdc
 
 # Synthesis maps against 140 ps more setup uncertainty than the constraints
 # give, kept for wires, placement repair and the clock tree; without it
-# synthesis picks ripple adders that miss the clock once placed.
-set_clock_uncertainty -setup 180 [all_clocks]
+# synthesis picks ripple adders that miss the clock once placed. A layout
+# that keeps less for these names its own (SYNTH_SETUP_UNCERTAINTY, in ps).
+set setup_uncertainty [expr {[info exists ::env(SYNTH_SETUP_UNCERTAINTY)] ? $::env(SYNTH_SETUP_UNCERTAINTY) : 180}]
+set_clock_uncertainty -setup $setup_uncertainty [all_clocks]
+
+# A layout that gates the clocks of registers with enables names the fewest
+# bits that share a gate (SYNTH_CLOCK_GATING); the gates are the design's
+# own clock gate cell. 1.0 and 1.1 gate none beyond the RTL's own.
+if {[info exists ::env(SYNTH_CLOCK_GATING)] && $::env(SYNTH_CLOCK_GATING) ne ""} {
+    set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits $::env(SYNTH_CLOCK_GATING)
+}
 
 # ============================================================================
 # Build
 # ============================================================================
-synthesize -effort medium -stages $out_dir/stages
+# A layout that trades slack for area names the effort and goal of the
+# build (SYNTH_EFFORT, SYNTH_GOAL); 1.0 and 1.1 build at medium, balanced.
+set effort [expr {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne "" ? $::env(SYNTH_EFFORT) : "medium"}]
+set goal   [expr {[info exists ::env(SYNTH_GOAL)] && $::env(SYNTH_GOAL) ne "" ? $::env(SYNTH_GOAL) : "balanced"}]
+synthesize -effort $effort -goal $goal -stages $out_dir/stages
 
 report_results
 report_cell_usage
