@@ -15,7 +15,25 @@ SYNTH_DIR   ?= build/synth
 FLOW_DIR    ?= build/flow
 RTL         := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 SDC       := constraints/flow.sdc constraints/func.sdc constraints/shift.sdc
-COMMON    := flow/settings.tcl flow/common.tcl
+COMMON    ?= flow/settings.tcl flow/common.tcl
+
+# Settings that the floorplan check judges by, where a release has its own
+CHECK_SETTINGS ?=
+CHECK_SETTINGS_ENV = $(if $(CHECK_SETTINGS),CHECK_SETTINGS=$(CHECK_SETTINGS))
+
+# Script of each layout stage; a release with stages of its own names them
+SCRIPT_floorplan ?= flow/floorplan.tcl
+SCRIPT_scan      ?= flow/scan.tcl
+SCRIPT_pdn       ?= flow/pdn.tcl
+SCRIPT_place     ?= flow/place.tcl
+SCRIPT_cts       ?= flow/cts.tcl
+SCRIPT_route     ?= flow/route.tcl
+SCRIPT_final     ?= flow/final.tcl
+
+# Settings of synthesis beyond its script, as NAME=VALUE words, and the
+# file that holds them, whose content the synthesis stamp then counts
+SYNTH_ENV    ?=
+SYNTH_INPUTS ?=
 
 # The layout scripts read the netlist that make built, also for SYNTH_DIR=elsewhere
 export FLOW_NETLIST = $(SYNTH_DIR)/$(TOP).v
@@ -46,27 +64,27 @@ define timed
 	echo "$(3) done in $$(echo "$$(date +%s.%N) - $$start" | bc) s" | tee -a $(FLOW_DIR)/../stage_times.txt
 endef
 
-$(SYNTH_DIR)/synth.sum: $(RTL) $(SDC) $(SYNTH_SCRIPT) $(DESIGN_JSON) FORCE
+$(SYNTH_DIR)/synth.sum: $(RTL) $(SDC) $(SYNTH_SCRIPT) $(DESIGN_JSON) $(SYNTH_INPUTS) FORCE
 	$(stamp)
-$(FLOW_DIR)/floorplan.sum: $(SYNTH_DIR)/$(TOP).v flow/floorplan.tcl $(COMMON) $(SDC) FORCE
+$(FLOW_DIR)/floorplan.sum: $(SYNTH_DIR)/$(TOP).v $(SCRIPT_floorplan) $(COMMON) $(SDC) FORCE
 	$(stamp)
-$(FLOW_DIR)/scan.sum: $(FLOW_DIR)/floorplan.odb flow/scan.tcl $(COMMON) FORCE
+$(FLOW_DIR)/scan.sum: $(FLOW_DIR)/floorplan.odb $(SCRIPT_scan) $(COMMON) FORCE
 	$(stamp)
-$(FLOW_DIR)/pdn.sum: $(FLOW_DIR)/scan.odb flow/pdn.tcl $(COMMON) FORCE
+$(FLOW_DIR)/pdn.sum: $(FLOW_DIR)/scan.odb $(SCRIPT_pdn) $(COMMON) FORCE
 	$(stamp)
-$(FLOW_DIR)/place.sum: $(FLOW_DIR)/pdn.odb flow/place.tcl $(COMMON) $(SDC) FORCE
+$(FLOW_DIR)/place.sum: $(FLOW_DIR)/pdn.odb $(SCRIPT_place) $(COMMON) $(SDC) FORCE
 	$(stamp)
 
 # ============================================================================
 # Stages
 # ============================================================================
 $(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/synth.sum
-	$(call timed,$(SYNTH_RUN) $(SYNTH_DIR) constraints/flow.sdc $(TOP) $(RTL),$(SYNTH_DIR)/synth.log,synth)
+	$(call timed,$(SYNTH_ENV) $(SYNTH_RUN) $(SYNTH_DIR) constraints/flow.sdc $(TOP) $(RTL),$(SYNTH_DIR)/synth.log,synth)
 	@python3 flow/vt_share.py $@ | tee $(SYNTH_DIR)/vt_share.txt
 
 $(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.sum
 	@mkdir -p $(FLOW_DIR)
-	$(call timed,$(PNR_RUN) flow/$*.tcl,$(FLOW_DIR)/$*.log,$*)
+	$(call timed,$(PNR_RUN) $(SCRIPT_$*),$(FLOW_DIR)/$*.log,$*)
 
 $(FLOW_DIR)/place.def: $(FLOW_DIR)/place.odb
 $(FLOW_DIR)/pdn.def: $(FLOW_DIR)/pdn.odb
@@ -97,7 +115,8 @@ flow-logs: reports
 	esac
 
 check-floorplan: $(FLOW_DIR)/place.def $(FLOW_DIR)/pdn.def
-	CHECK_DEF=$< CHECK_FROZEN_DEF=$(FLOW_DIR)/pdn.def $(CHECK_RUN) checks/floorplan_check.tcl 2>&1 | grep -v "^\[INFO ODB" | tee $(FLOW_DIR)/floorplan_check.log
+	CHECK_DEF=$< CHECK_FROZEN_DEF=$(FLOW_DIR)/pdn.def $(CHECK_SETTINGS_ENV) $(CHECK_RUN) checks/floorplan_check.tcl 2>&1 \
+	    | grep -v "^\[INFO ODB" | tee $(FLOW_DIR)/floorplan_check.log
 
 # Each case breaks one thing in a copy of the placed DEF or of the func
 # constraints; the check must fail on exactly the item the case names.
@@ -140,7 +159,8 @@ clean-flow:
 # design, bench, coverage and mutant checks, the bench with its RTL probes,
 # the flow through placement with its log scan, floorplan check and early
 # sign-off, the equivalence of the placed netlist with the RTL, the reset X
-# check, the scan shift, and the failure cases of the project's own checks.
+# check, the scan shift, and the failure cases of the project's own checks;
+# then the 1.2 flow through placement with its own checks of the same kinds.
 -include checks/checks.mk
 
 .PHONY: ci ci-bench
@@ -148,7 +168,7 @@ clean-flow:
 ci-bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants
 
-ci: ci-bench ci-eco test-eco-bench test-eco-defer probe-bench test-probe-bench ci-flow equiv xprop test-xprop scan-shift test-scan-shift test-checks
+ci: ci-bench ci-eco test-eco-bench test-eco-defer probe-bench test-probe-bench ci-flow equiv xprop test-xprop scan-shift test-scan-shift test-checks ci-r12
 
 # ============================================================================
 # Back end
@@ -176,9 +196,9 @@ views: $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP).spef \
        $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib) \
        $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(TOP)_$(mode).sdc)
 
-$(FLOW_DIR)/cts.sum: $(FLOW_DIR)/place.odb flow/cts.tcl $(COMMON) $(SDC) FORCE
+$(FLOW_DIR)/cts.sum: $(FLOW_DIR)/place.odb $(SCRIPT_cts) $(COMMON) $(SDC) FORCE
 	$(stamp)
-$(FLOW_DIR)/route.sum: $(FLOW_DIR)/cts.odb flow/route.tcl $(COMMON) $(SDC) FORCE
+$(FLOW_DIR)/route.sum: $(FLOW_DIR)/cts.odb $(SCRIPT_route) $(COMMON) $(SDC) FORCE
 	$(stamp)
 # The ECO round reads the routed database of this layout. A change made on
 # another layout's database names its own inputs, script and settings.
@@ -189,7 +209,7 @@ $(FLOW_DIR)/eco.sum: $(ECO_INPUTS) $(COMMON) $(SDC) FORCE
 	$(stamp)
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.sum
 	$(call timed,$(ECO_ENV) $(PNR_RUN) $(ECO_SCRIPT),$(FLOW_DIR)/eco.log,eco)
-$(FLOW_DIR)/final.sum: $(FLOW_DIR)/eco.odb flow/final.tcl $(COMMON) $(SDC) FORCE
+$(FLOW_DIR)/final.sum: $(FLOW_DIR)/eco.odb $(SCRIPT_final) $(COMMON) $(SDC) FORCE
 	$(stamp)
 
 $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef $(FLOW_DIR)/final.lef: $(FLOW_DIR)/final.odb
@@ -251,7 +271,8 @@ check-utilization: $(FLOW_DIR)/final.def
 CENSUS_PLACED ?= $(FLOW_DIR)/place.v
 CENSUS_SYNTH  ?= $(SYNTH_DIR)/$(TOP).v
 cell-census: $(FLOW_DIR)/final.odb $(CENSUS_PLACED) $(CENSUS_SYNTH) flow/cell_census.tcl
-	CENSUS_SYNTH=$(CENSUS_SYNTH) CENSUS_PLACED=$(CENSUS_PLACED) $(PNR_RUN) flow/cell_census.tcl 2>&1 | grep -v "^\[INFO ODB" \
+	CENSUS_SYNTH=$(CENSUS_SYNTH) CENSUS_PLACED=$(CENSUS_PLACED) $(if $(CENSUS_KINDS_OUT),CENSUS_KINDS=$(CENSUS_KINDS_OUT)) \
+	    $(PNR_RUN) flow/cell_census.tcl 2>&1 | grep -v "^\[INFO ODB" \
 	    | tee $(FLOW_DIR)/cell_census.log
 
 # Bad inputs in tests/cases/backend: a clk port wire net moved down to M3,
@@ -413,7 +434,8 @@ timing-summary: $(SUMMARY_FIGURES) flow/timing_summary.py
 # ============================================================================
 # Every stage from a clean tree to the GDS and the views, then the sign-off
 # and the project's own checks, and the hand-off views with their
-# read-back, for release 1.0 and then for the release 1.1 ECO on its layout.
+# read-back, for release 1.0, then for the release 1.1 ECO on its layout,
+# then for release 1.2.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
 signoff:
@@ -424,14 +446,20 @@ signoff:
 	$(MAKE) handoff || status=1; \
 	$(MAKE) probe-bench xprop scan-shift SCAN_NETLIST=$(FLOW_DIR)/final.v || status=1; \
 	$(MAKE) test-eco-lef eco-signoff || status=1; \
+	$(MAKE) r12-signoff || status=1; \
 	exit $$status
 
 FLOORPLAN_DEF ?= $(FLOW_DIR)/pdn.def
 check-floorplan-final: $(FLOW_DIR)/final.def $(FLOORPLAN_DEF)
-	CHECK_DEF=$< CHECK_FROZEN_DEF=$(FLOORPLAN_DEF) $(CHECK_RUN) checks/floorplan_check.tcl 2>&1 \
+	CHECK_DEF=$< CHECK_FROZEN_DEF=$(FLOORPLAN_DEF) $(CHECK_SETTINGS_ENV) $(CHECK_RUN) checks/floorplan_check.tcl 2>&1 \
 	    | grep -v "^\[INFO ODB" | tee $(FLOW_DIR)/floorplan_check_final.log
 
 # ============================================================================
 # Release 1.1
 # ============================================================================
 include eco/eco.mk
+
+# ============================================================================
+# Release 1.2
+# ============================================================================
+include flow/r12/r12.mk

@@ -23,9 +23,10 @@ set kinds {
     {fill     any     "fill and decaps"          {^FILLER_}                                        {^(FILLER|DECAP)}}
     {scan     any     "scan additions"           {^(scan_in_[0-9]+_buffer|scan_out_[0-9]+_gate)$}  {^(BUF|HB|AND2)}}
     {placing  placed  "timing-driven placement"  {^rebuffer[0-9]+$}                                {^(BUF|INV|CKINV|HB)}}
-    {slew     any     "slew and load repair"     {^load_slew[0-9]+$}                               {^(BUF|INV|CKINV|HB)}}
+    {slew     any     "slew and load repair"     {^(load_slew|wire)[0-9]+$}                             {^(BUF|INV|CKINV|HB)}}
     {port     later   "port buffers"             {_port[0-9]*$}                                    {^(BUF|HB)}}
     {clock    later   "clock tree"               {^(clkbuf_|clkload|(clk|axi_clk)_root[0-9]*$|memory_clock_feed_[0-9]+_buffer$|.*_u_macro_clock_buffer$)} {^(BUF|INV|CKINV)}}
+    {ties     any     "tie cells"                {.}                                               {^TIE(LO|HI)x}}
     {setup    later   "setup repair"             {^(rebuffer|remap|split|clone)[0-9]+$}            {.}}
     {hold     later   "hold delay cells"         {^hold[0-9]+$}                                    {^(HB|BUF)}}
     {late_eco later   "release 1.1 ECO"          {^(eco_late_|u_expire\.(now10_q|wl_seen[12])\[?)}  {.}}
@@ -93,16 +94,24 @@ proc run_census {} {
     set kept {}
     set unknown {}
     set total 0
+    # CENSUS_KINDS names a table of every instance with its master and kind
+    set table ""
+    if {[info exists ::env(CENSUS_KINDS)]} {
+        set table [open $::env(CENSUS_KINDS) w]
+        puts $table "instance\tmaster\tkind"
+    }
     foreach inst [$block getInsts] {
         incr total
         set name [plain [$inst getName]]
         set master [[$inst getMaster] getName]
         if {[[$inst getMaster] isBlock]} {
+            if {$table ne ""} { puts $table "$name\t$master\tmemories" }
             dict incr counts memories
             dict set kept $name 1
             continue
         }
         if {[dict exists $synth $name]} {
+            if {$table ne ""} { puts $table "$name\t$master\tsynth" }
             dict incr counts synth
             dict set kept $name 1
             if {![same_cell [dict get $synth $name] $master]} { incr resized }
@@ -115,12 +124,14 @@ proc run_census {} {
             if {$when ne "any" && $when ne $stage} continue
             if {[regexp $name_pattern $name] && [regexp $master_pattern $master]} { set kind $key; break }
         }
+        if {$table ne ""} { puts $table "$name\t$master\t[expr {$kind eq {} ? {unclassified} : $kind}]" }
         if {$kind eq ""} {
             lappend unknown "$name ($master)"
             continue
         }
         dict incr counts $kind
     }
+    if {$table ne ""} { close $table }
 
     # Synthesized cells gone by placement, and gone later
     set removed_placing 0
