@@ -358,3 +358,87 @@ blocks of ``now`` and the due tick (change plan, section 1.2). Worked by hand
 under that rule, the deferrals 254 to 256 ticks late keep ``E'`` and read
 exactly (at most 2,048 + 1,023 ticks before the wrap of the twelve bits), and
 the deferral 6,000 ticks late keeps ``now - 1024`` and reads 255.
+
+6. Review of the release 1.2 recovery plan
+==========================================
+
+The release 1.2 recovery plan was reviewed apart from its writing, from
+the requirements, the design plan, the interface datasheet and the recovery
+plan alone. The cases were worked by hand from the plan's own figures, with
+FF delays taken at about half of SS where the plan gives none. The table
+gives each finding as it was raised, with the outcome in the 1.2 layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Outcome
+     - Cover
+   * - R1
+     - A clock gate of synthesis left at ICGx1 that drives a whole queue
+       entry (about 100 registers) cannot keep its output edge within the
+       50 ps clock limit at SS, and buffers below it are not in the tree's
+       estimate.
+     - high
+     - No fault in the layout: the tree stage builds a branch below each
+       gate that drives more than its cluster, and balances it against the
+       free branches. The plan now counts these buffers in the tree's
+       estimate. The one clock pin over 50 ps at SS in the first 1.2 build
+       was on the wire from the clk pin to the root, not at a gate; the tree
+       now takes no wire longer than 80 um between two of its cells (plan
+       section 3.3).
+     - own clock slew check at every clock pin, SS, TT and FF, both modes
+   * - R2
+     - An enable path now ends at the gate's enable pin, whose clock comes
+       earlier than the registers' by the gate and the branch below it;
+       the plan's setup estimate was read before the tree.
+     - high
+     - Fixed in the plan: every setup figure is now read after the tree
+       with propagated clocks, on extracted routes, and the clock gating
+       checks of the gates are timed by the repairs and the sign-off. The
+       worst paths of the 1.2 layout are listed in its timing summary.
+     - sign-off setup in both modes; timing summary
+   * - R3
+     - The walk orders the branches of a net by place, so a link from the
+       last register of one branch to the first of the next captures on
+       the later clock about half the time, and a link between subtrees of
+       the root can miss hold by 55 to 65 ps at FF in shift.
+     - medium
+     - Fixed: the branches of each net are now taken latest clock first
+       (earliest arrival over the corners), so that a link across branches
+       launches on the later clock. Links across leaf nets fell from 1,379
+       to about 1,000, and the shift links now take under a tenth of the
+       hold cells.
+     - sign-off hold in ``shift`` at FF; hold cells in the census
+   * - R4
+     - A leaf net that feeds registers and the clock pin of a gate of
+       synthesis is both trunk and leaf, so the M6 and M7 rule is undefined
+       for it.
+     - medium
+     - No fault in the design: a clock net is trunk only if it reaches no
+       register or memory, so such a net is a leaf net, and the gate is a
+       sink of the tree like a register. The plan now states this. The
+       trunk check passes on the 1.2 layout.
+     - own trunk layer check
+   * - R5
+     - Section 4's estimates came from trials at other settings (gates from
+       8 bits) and did not add up from the plan's own rows; the target on
+       placement buffers no longer bounds anything once their work moves
+       to slew repair.
+     - medium
+     - Fixed in the plan: section 4 now gives the figures of the chosen
+       trial from its census. The placement buffer target stays as set,
+       and the buffers of slew, load and setup repair are reported beside
+       it (17,706 against 25,141 in 1.1).
+     - census and power by group of the 1.2 layout
+   * - R6
+     - The power estimate was a placement figure without the gated
+       registers' saving, against a routed target with 0.3 mW of margin.
+     - medium
+     - Fixed: power is taken from the sign-off's power check on a routed
+       trial, with the activity of a gate-level run of the sustained mix on
+       the 1.2 netlist, and grouped as for 1.1.
+     - sign-off power goal; power by group

@@ -15,7 +15,7 @@ if {$spend_slack && [llength [info procs spend_slack_for_area]]} { spend_slack_f
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 
-global_placement -timing_driven -keep_resize_below_overflow $place_keep_resize -density $place_density -random_seed $place_seed
+global_placement {*}$place_timing -keep_resize_below_overflow $place_keep_resize -density $place_density -random_seed $place_seed
 
 # ============================================================================
 # Scan chains
@@ -99,17 +99,25 @@ proc sweep_dead {net} {
     foreach input [lsort -unique $inputs] { sweep_dead $input }
 }
 
+proc end_clear_of_ports {flops} {
+    for {set index [expr {[llength $flops] - 1}]} {$index >= 0} {incr index -1} {
+        if {![fed_by_port [lindex $flops $index]]} break
+    }
+    if {$index < 0} { error "place: every register of a chain takes its data from a port" }
+    set last [lindex $flops $index]
+    linsert [lreplace $flops $index $index] end $last
+}
+
 # The output ports keep the buffer that synthesis put behind them; its input
 # moves from the tie-off to the chain. Each scan input gets a buffer too.
 proc stitch {index flops} {
     set block [ord::get_db_block]
     # No chain ends on a synchronizer's first stage: its output would then
     # also drive the scan output port.
-    set last [expr {[llength $flops] - 1}]
-    while {$last > 0 && [fed_by_port [lindex $flops $last]]} {
-        set flops [lreplace $flops $last-1 $last [lindex $flops $last] [lindex $flops $last-1]]
-        incr last -1
-    }
+    # The last register that no port feeds moves to the end. With clock
+    # gates of synthesis the AXI write data registers take their ports
+    # straight, so several such registers can stand at the end in a row.
+    set flops [end_clear_of_ports $flops]
 
     set port_net [[$block findBTerm "scan_in\[$index\]"] getNet]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::port_buffer] "scan_in_${index}_buffer"]
@@ -174,7 +182,7 @@ stitch $scan_axi_chain [snake_order $axi_flops $band]
 # ============================================================================
 # The chains add nets, so placement runs again from where the cells stand
 # before slew, capacitance and fan-out are repaired.
-global_placement -incremental -timing_driven -keep_resize_below_overflow $place_keep_resize -density $place_density -random_seed $place_seed
+global_placement -incremental {*}$place_timing -keep_resize_below_overflow $place_keep_resize -density $place_density -random_seed $place_seed
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -10,12 +10,13 @@
 R12_DIR   := build/r12
 R12_SYNTH := $(R12_DIR)/synth
 R12_FLOW  := $(R12_DIR)/flow
-R12_COMMON := flow/settings.tcl flow/common.tcl flow/r12/settings.tcl flow/r12/common.tcl flow/r12/scan_order.tcl
+R12_COMMON := flow/settings.tcl flow/common.tcl flow/r12/settings.tcl flow/r12/common.tcl flow/r12/scan_order.tcl \
+              flow/r12/area_recovery.tcl flow/utilization.tcl
 
 R12_MAKE = $(MAKE) --no-print-directory DESIGN_JSON=eco/design.json SYNTH_DIR=$(R12_SYNTH) FLOW_DIR=$(R12_FLOW) \
     CHECKS_DIR=$(R12_DIR)/checks HANDOFF_DIR=$(R12_DIR)/handoff PROBES=$(ECO_SRC)/tb/tw_probes.sv \
     SYNTH_ENV="$$(cat flow/r12/synth.env)" SYNTH_INPUTS=flow/r12/synth.env \
-    SCRIPT_scan=flow/r12/scan.tcl SCRIPT_place=flow/r12/place.tcl SCRIPT_cts=flow/r12/cts.tcl \
+    SCRIPT_scan=flow/r12/scan.tcl SCRIPT_place=flow/r12/place.tcl SCRIPT_cts=flow/r12/cts.tcl SCRIPT_route=flow/r12/route.tcl \
     COMMON="$(R12_COMMON)" CHECK_SETTINGS=flow/r12/check_settings.tcl \
     SUMMARY_DOC=doc/timing_summary_1_2.rst
 

@@ -109,11 +109,12 @@ proc tree_walk {net band registers_var} {
 
 proc relink {index flops} {
     set block [ord::get_db_block]
-    set last [expr {[llength $flops] - 1}]
-    while {$last > 0 && [fed_by_port [lindex $flops $last]]} {
-        set flops [lreplace $flops $last-1 $last [lindex $flops $last] [lindex $flops $last-1]]
-        incr last -1
+    # The last register that no port feeds moves to the end
+    for {set position [expr {[llength $flops] - 1}]} {$position >= 0} {incr position -1} {
+        if {![fed_by_port [lindex $flops $position]]} break
     }
+    if {$position < 0} { error "scan_order: every register of chain $index takes its data from a port" }
+    set flops [linsert [lreplace $flops $position $position] end [lindex $flops $position]]
     set old {}
     set net [[[$block findInst "scan_in_${index}_buffer"] findITerm Y] getNet]
     foreach inst $flops {

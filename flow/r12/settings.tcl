@@ -25,6 +25,10 @@ set util_growth     0.04
 # that break a slew, load or fan-out limit.
 set place_keep_resize 0
 
+# Placement stays timing-driven: without it (trial g2) the layout needed 1,441
+# hold cells for the same area.
+set place_timing -timing_driven
+
 # Slack beyond the repair aims may go to area and power in placement and
 # setup repair. Trial e1 gave 65 ps of setup for 33 um2, so it stays off.
 set spend_slack 0
@@ -40,6 +44,20 @@ set clock_gate_resized {u_icg$}
 # 110 um between two of its buffers and reached a 50.2 ps edge at SS; no
 # wire of the tree may now run longer than this between two of its cells.
 set clock_buffer_distance 80
+
+# ============================================================================
+# Routing
+# ============================================================================
+# Area recovery on global routes: buffers and inverters sized down until the
+# cells fit under the placed-utilization limit with this much to spare (um2),
+# each keeping setup slack and load slews of these values (ps), to no less
+# than this share of its area. Detailed routes read slews up to 40 ps above
+# the global routes' on some nets (trial k1, 85 ps aim, no share): 99 pins
+# then broke the 100 ps limit.
+set recovery_margin       40.0
+set recovery_setup_margin 50.0
+set recovery_slew_limit   70.0
+set recovery_least_share  0.5
 
 # ============================================================================
 # Trials
