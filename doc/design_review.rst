@@ -398,8 +398,10 @@ gives each finding as it was raised, with the outcome in the 1.2 layout.
      - high
      - Fixed in the plan: every setup figure is now read after the tree
        with propagated clocks, on extracted routes, and the clock gating
-       checks of the gates are timed by the repairs and the sign-off. The
-       worst paths of the 1.2 layout are listed in its timing summary.
+       checks of the gates are timed by the repairs and the sign-off. In
+       the 1.2 layout of run s20 the worst enable of the 477 gates keeps
+       +66.7 ps of setup at SS in the router, against +40.2 ps for the
+       whole block.
      - sign-off setup in both modes; timing summary
    * - R3
      - The walk orders the branches of a net by place, so a link from the
@@ -409,9 +411,9 @@ gives each finding as it was raised, with the outcome in the 1.2 layout.
      - medium
      - Fixed: the branches of each net are now taken latest clock first
        (earliest arrival over the corners), so that a link across branches
-       launches on the later clock. Links across leaf nets fell from 1,379
-       to about 1,000, and the shift links now take under a tenth of the
-       hold cells.
+       launches on the later clock. In the 1.2 layout of run s20, 1,048
+       clk links cross leaf nets (10,360 in the snake order of 1.0), and 51
+       of the 1,194 hold cells sit on scan links.
      - sign-off hold in ``shift`` at FF; hold cells in the census
    * - R4
      - A leaf net that feeds registers and the clock pin of a gate of

@@ -356,3 +356,51 @@ clock tree beside the registers they follow, so the tree keeps its buffers,
 but the insertion delays of section 4.2 were not measured again on the 1.1
 layout. The ECO also sizes down 85 data-path buffers of 1.0 in their places,
 none on the clock tree; the port timing of the 1.1 views includes them.
+
+10. Release 1.2
+===============
+
+Release 1.2 is the function of 1.1 laid out anew on the outline of 1.0 (run
+s20), and ``make r12-handoff`` writes its views to ``build/r12/handoff``,
+read back as in section 7. The outline, the notch, the 288 signal pins and
+the supply straps are those of 1.0: the abstract of 1.2 equals that of 1.0
+in each, so a top placed and routed against 1.0 or 1.1 takes 1.2 in the
+same place. Everything inside the outline is new, and the table gives what
+differs for a top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.1 (s17)
+     - 1.2 (s20)
+   * - Worst setup and hold slack inside the block, sign-off
+     - +36.7 ps, +10.0 ps
+     - +52.4 ps, +13.7 ps
+   * - ``clk`` latency at SS, earliest to latest, derated
+     - 262.6 to 347.0 ps
+     - 295.7 to 391.8 ps
+   * - ``axi_clk`` latency at SS, earliest to latest, derated
+     - 154.0 to 186.4 ps
+     - 195.1 to 237.1 ps
+   * - Scan chains 0 to 6 (``clk``)
+     - 1,963 flops each
+     - 1,963 flops each, in another order
+   * - Power, sustained mix
+     - 49.9 mW
+     - 45.2 mW
+   * - Static IR drop, VDD
+     - 1.03%
+     - 1.11%
+
+The chains hold the same registers in the same numbers, but their order
+follows the clock tree of 1.2, so test patterns of 1.0 and 1.1 do not apply
+and must be generated again from the 1.2 netlist. ``scan_en`` also opens
+the 365 clock gates that synthesis added, so every register takes each
+shift edge. The clock latencies are longer than in 1.1 by about 40 ps at
+SS, since the gates of synthesis add a level to their branches; a top that
+balances its own sinks against the block takes the figures of the 1.2
+Liberty views, or of the *Denebola-TW timing summary, run s20*
+(``doc/timing_summary_1_2.rst``), section 5, and not those of section 4.2.
+The netlist, SPEF and Liberty views are new, so a top that times the block
+flat or as one cell takes the views of 1.2.

@@ -119,8 +119,8 @@ stage joins it to ``scan_en`` as the RTL's gates have it, so that every
 register takes each edge in shift. In capture (``scan_mode`` high,
 ``scan_en`` low) each gate follows its functional enable.
 
-*Result.* 365 gates for 5,177 register bits. The netlist has 64,455 cells
-against 72,710 and 24,076 um2 against 24,682 (memories included).
+*Result.* 365 gates for 5,177 register bits. The netlist has 64,435 cells
+against 72,702 and 24,076 um2 against 24,682 (memories included).
 
 *Reason.* It removes logic and power at once. The equivalence check proves
 the placed netlist against the patched RTL with ``scan_en`` held low, and
@@ -138,10 +138,10 @@ the wide fan-outs of register outputs, 1,898 um2 and 2.65 mW.
 buffers the nets that break a slew, load or fan-out limit, and setup repair
 after the tree buffers what timing still needs.
 
-*Result.* No placement buffers. 8,864 slew and load buffers and 8,842 setup
-buffers take their place, about 1,580 um2. Without the placer's buffers
-the placement reads about -340 ps on estimates, and the repairs after the
-tree close it.
+*Result.* No placement buffers. 11,712 slew and load buffers and 727 setup
+buffers take their place, about 1,390 um2. Without the placer's buffers
+the placement reads about -240 ps on estimates, and the repairs after the
+tree close it, mostly by sizing (34,900 cells, +2.8% of area).
 
 *Reason.* The placer's buffers are planned on rough, spreading places and
 kept even where the final places no longer need them.
@@ -164,8 +164,9 @@ the 112 gates of the RTL, which drive whole branches, are made ICGx2 as in
 the wire from the clk pin on the south edge to the root at the centre ran
 110 um between two buffers, with a 50.2 ps edge at SS.
 
-*Result.* 1,150 to 1,200 tree cells. The worst clock edge reads 40.8 ps at
-SS, at a gate of the RTL.
+*Result.* 1,215 tree cells. The worst clock edge reads 45.0 ps at SS, at
+the clock pin of a gate of synthesis. The tree's latency at SS grows by
+about 40 ps against 1.1, since the gates add a level to their branches.
 
 *Reason.* The tree's slew and skew aims keep hold and the 50 ps clock
 limit, and are not traded.
@@ -190,9 +191,9 @@ the later clock. The walk is cut into seven even clk chains and one axi_clk
 chain as in 1.0. The chain heads, scan input buffers and scan output gates
 stay, and no chain ends on a synchronizer's first stage.
 
-*Result.* About 1,000 clk links across leaf nets. 987 hold delay cells in
-all, of which fewer than a tenth are on scan links; the rest are on
-functional paths between branches.
+*Result.* 1,048 clk links across leaf nets. 1,194 hold delay cells in all,
+of which 51 are on scan links; the rest are on functional paths between
+branches of the tree.
 
 *Reason.* Two registers on one leaf net share their whole clock path, so
 their link sees no OCV and no skew but the leaf wire's.
@@ -241,7 +242,7 @@ The following causes lie in the RTL and are left for a later release:
 
 - Register outputs with wide fan-outs, most in the busy vector's read
   multiplexer (10,994 AO32 cells) and the bitmap unit's search. Their
-  buffers are 1,500 to 1,600 um2 in every trial that met timing. Registered
+  buffers took 1,390 to 1,600 um2 in every trial that met timing. Registered
   copies of the select lines would take most of them out.
 - ``scan_en`` reaches 13,832 scan registers and every clock gate, and the
   core reset synchronizer's output reaches every register with a
@@ -251,28 +252,30 @@ The following causes lie in the RTL and are left for a later release:
 4. The 1.2 layout against 1.1
 =============================
 
-The table compares trial d3, which is the layout that ``make`` builds for
-1.2, with 1.1. The power of d3 is the sign-off's (run s19); the other
-figures are the cell census and the router's on extracted routes.
+The table compares trial k2, which is the layout that ``make`` builds for
+1.2, with 1.1. The figures are the cell census and the router's on
+extracted routes; the sign-off's own are in the README.
 
 =========================  ==============  ================
-Figure                     1.1 (s17)       1.2 (trial d3)
+Figure                     1.1 (s17)       1.2 (trial k2)
 =========================  ==============  ================
-Placed cells               100,753         83,487
-Cell area                  13,273 um2      12,274 um2
+Placed cells               100,753         79,153
+Cell area                  13,273 um2      12,273 um2
 Placement buffers          23,648          0
-All buffers of repair      25,141          17,706
-Hold delay cells           4,788           987
-Placed utilization         59.0%           56.9%
-Worst setup, router        +15.4 ps        +52.5 ps
+All buffers of repair      25,141          12,439
+Hold delay cells           4,788           1,194
+Placed utilization         59.0%           56.92%
+Worst setup, router        +15.4 ps        +40.2 ps
 =========================  ==============  ================
 
-The cell area misses its target by 374 um2. The registers (5,231 um2), the
-synthesized logic (about 5,050 um2), the gates and the tree (about 370 um2)
-and the hold, port and tie cells (about 90 um2) come to about 10,740 um2
-before any buffer, and the buffers of the wide fan-outs take the rest
-(section 3.8). The placement buffer target is met, and the buffers of all
-repairs together fall by 30%.
+The cell area misses its target by 373 um2. The registers (5,218 um2), the
+synthesized logic (5,168 um2), the gates and the tree (392 um2) and the
+hold, port, tie and scan cells (103 um2) come to 10,881 um2 before any
+buffer, and the 12,439 buffers of slew and setup repair, on the wide
+fan-outs, take the other 1,392 um2 (section 3.8). The placement buffer target is met, and the
+buffers of all repairs together fall by half. The placed utilization meets
+its target with the area recovery of section 3.5; nine trials without it
+stood at 56.9 to 57.4%.
 
 5. Risks and their checks
 =========================

@@ -1,5 +1,5 @@
 ===================================================
-Trials t0 to d3: settings of the release 1.2 layout
+Trials t0 to k2: settings of the release 1.2 layout
 ===================================================
 
 The trials lay out the patched RTL of 1.1 from the floorplan of 1.0, each
@@ -7,12 +7,14 @@ with one or more changes of the release 1.2 recovery plan, and were judged
 after the tree stage and again once routed. Trials t0 and t1 stopped after
 the tree stage. Figures are the router's, on extracted routes, and the cell
 census of the routed database; the sign-off read the c3 layout as well
-(run so1, below). Trial d3 is the layout that ``make`` builds for 1.2.
+(runs so1 and s19, below). Trial k2 is the layout that ``make`` builds
+for 1.2.
 
-The table gives each trial's settings and result.
+The table gives each trial's settings and result. A row without a name in
+its change column follows the row above it.
 
 =====  ===============================================  =========  ==========  ======  ======  ======
-Trial  Change against the row above                     Cells      Area (um2)  Setup   Hold    Hold
+Trial  Change against the row named                     Cells      Area (um2)  Setup   Hold    Hold
                                                                                (ps)    (ps)    cells
 =====  ===============================================  =========  ==========  ======  ======  ======
 t0     1.0 flow on the patched netlist, after the tree     99,631      13,097   +48.1   +15.0   4,133
@@ -25,6 +27,13 @@ e1     d1, slack to area, chains by clock arrival          82,053      12,288   
 d2     e1 without slack to area, gates from 24 bits,       81,848      12,506   +21.4    +8.1   1,350
        synthesis at high effort
 d3     d2 with gates from 16 bits                          83,487      12,274   +52.5   +10.5     987
+d4     d3, chain ends clear of port-fed registers          79,153      12,471   +39.8   +10.0   1,194
+f1     d4, setup repair of buffers before the tree         79,245      12,514   +51.6    +7.4   1,203
+f2     d4 at a placement density of 0.60                   77,994      12,317   +28.9   +10.4     987
+g2     d4, placement not timing-driven                     78,836      12,325   +66.0    +8.6   1,441
+h1     d4, setup aim of 0 ps after the tree                78,908      12,429   +46.3   +11.3   1,219
+k1     d4, area recovery on global routes, 85 ps aim       79,181      12,275   +41.1   +10.6   1,206
+k2     k1, 70 ps aim, no cell below half its area          79,153      12,273   +40.2   +10.8   1,194
 =====  ===============================================  =========  ==========  ======  ======  ======
 
 t0 and t1 are figures after the tree stage, on placement estimates; the
@@ -65,12 +74,42 @@ took the worst setup from +10.6 to +90.6 ps. Giving slack to area (e1) kept
 gates from 24 bits (d2) the layout needed more buffers and hold cells, and a
 leaf buffer reached 50.2 ps at SS.
 
-4. What was not met
+4. Chain ends and the noise of a draw
+=====================================
+
+The placement check of d3 found chain 7 ending on an AXI write data
+register that its port feeds straight (``u_regfile.u_axi.req_wdata[9]``),
+since with clock gates of synthesis those registers lose their enable
+multiplexers. The stitch of 1.0 swaps a port-fed register back only once, so
+a second one took the end. Chain ends now skip every port-fed register (d4).
+That one changed link moved every cell of the placement, and d4 came out at
+12,471 um2, 57.3% of the L. Trials f1, f2, g2 and h1 each changed one more
+setting on d4 and stayed between 12,317 and 12,514 um2. f2 also left 11
+clock pins over 50 ps at SS, and g2 1,441 hold cells. The spread of these
+draws, about 200 um2, is larger than what any one of the settings moved.
+
+5. Area recovery
+================
+
+k1 sizes buffers down on global routes, after the repairs, until the cells
+stand 40 um2 under 57% of the L. With an 85 ps aim for the load slews it
+freed 198 um2 from 1,162 cells, but the detailed routes read slews up to
+124 ps, 99 pins broke the 100 ps limit, and two were left after the ECO
+stage. With a 70 ps aim and no cell below half its area (k2), 1,757 cells
+freed the same 198 um2 and detailed routing left no slew or load violation.
+The worst setup on global routes stayed at +34.5 ps.
+
+The sign-off read the d3 layout in full (run s19, without ``--record``):
+every check passed but the goals (cell area 12,274 um2) and the record, for
+which no 1.2 row existed yet. Power was 45.0 mW, setup +58.5 ps, hold +13.5
+ps, IR drop 1.10%.
+
+6. What was not met
 ===================
 
-No trial reached the 11,900 um2 goal. In d3 the registers (5,231 um2), the
-synthesized logic (about 5,050 um2), the gates and the tree (about 370 um2)
-and the hold, port and tie cells (about 90 um2) come to about 10,740 um2
-before any buffer, and the buffers of the wide fan-outs took 1,500 to
-1,600 um2 in every trial that met timing. The recovery plan, section 3.8,
-names the RTL changes that would remove most of these buffers.
+No trial reached the 11,900 um2 goal. In k2 the registers (5,218 um2), the
+synthesized logic (5,168 um2), the gates and the tree (392 um2) and the
+hold, port, tie and scan cells (103 um2) come to 10,881 um2 before any
+buffer, and the buffers of the wide fan-outs took 1,390 to 1,600 um2 in
+every trial that met timing. The recovery plan,
+section 3.8, names the RTL changes that would remove most of these buffers.

@@ -327,6 +327,56 @@ overflow and the router's DRC count.
      - 0
      - 100,753
      - 13,273
+   * - d3
+     - 05f0b22 with its settings of synthesis
+     - 1.2 trial, router on extracted routes
+     - +52.5
+     - 0.0
+     - +10.5
+     - 0
+     - 0
+     - 83,487
+     - 12,274
+   * - s19
+     - 05f0b22, release 1.2, layout d3
+     - whole sign-off of 1.2 alone, no ``--record``
+     - +58.5
+     - 0.0
+     - +13.5
+     - 0
+     - 0
+     - 83,487
+     - 12,274
+   * - k2
+     - c459540
+     - 1.2 trial, router on extracted routes
+     - +40.2
+     - 0.0
+     - +10.8
+     - 0
+     - 0
+     - 79,153
+     - 12,273
+   * - s20
+     - c459540, 1.0, 1.1 and 1.2
+     - whole sign-off of all three with ``--record``
+     - 1.0: +68.7; ECO: +36.7; 1.2: +52.4
+     - 0.0
+     - 1.0: +10.0; ECO: +10.0; 1.2: +13.7
+     - 0
+     - 0
+     - 79,153 (1.2)
+     - 12,273 (1.2)
+   * - s21
+     - c459540, release 1.2
+     - 1.2 release check on the build of s20
+     - +52.4
+     - 0.0
+     - +13.7
+     - 0
+     - 0
+     - 79,153
+     - 12,273
 
 Runs b04 and b07 are trial builds of the back end on RTL that was still
 changing; their timing is the router's own extraction at SS. Run s01 is the
@@ -342,7 +392,8 @@ Records of the runs: ``p01_first_placement.rst``, ``p03_chain_address.rst``,
 ``p05_placed_timing_met.rst``, ``b01_back_end.rst``, ``s01_first_signoff.rst``,
 ``p06_insert_stage.rst``, ``s04_grid_and_rules.rst``, ``s05_s06_signoff.rst``,
 ``s07_s08_signoff.rst``, ``s09_s11_release.rst``, ``s12_s14_release_1_1.rst``,
-``s15_s16_deferral_test.rst``, ``s17_s18_area_recovery.rst``. From run s04
+``s15_s16_deferral_test.rst``, ``s17_s18_area_recovery.rst``,
+``r12_trials.rst``, ``s19_s21_release_1_2.rst``. From run s04
 on, the sign-off rows give the sign-off's own figures: worst setup and hold
 slack over all corners and modes, and the DRC deck's judged markers. Overflow is
 the global router's count after its last repair, and detailed routing of
@@ -374,3 +425,10 @@ over the 100 ps slew limit), and b12, with both fixed, passed them. Run s17
 is the whole ``make signoff`` of both releases with area recovery, the first
 in which every own check passes on the ECO's layout, and run s18 the release
 check of the ECO configuration on its build.
+
+Runs d3 and k2 are two of the seventeen trial layouts of release 1.2
+(``r12_trials.rst``), each judged by the router on extracted routes and by
+the cell census. Run s19 signed off d3's layout in full and failed only the
+cell area goal and the record, which had no 1.2 row yet. Run s20 is the
+whole ``make signoff`` of all three releases, whose 1.2 layout is that of
+k2, and run s21 the release check of the 1.2 configuration on its build.

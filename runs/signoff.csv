@@ -49,3 +49,28 @@ timer_wheel-eco,setup_slack_ns,0.036655
 timer_wheel-eco,synth_cells,72702
 timer_wheel-eco,timed_endpoints,56508
 timer_wheel-eco,wire_length_um,644734
+timer_wheel-r12,bench_cascade_per_kcycle,490
+timer_wheel-r12,bench_cmd_per_kcycle,566
+timer_wheel-r12,bench_cycles,44287
+timer_wheel-r12,bench_first_event_cycles,9
+timer_wheel-r12,bench_moved_per_kcycle,587
+timer_wheel-r12,bench_one_bank_arm_per_kcycle,338
+timer_wheel-r12,bench_one_bank_moved_per_kcycle,334
+timer_wheel-r12,bench_one_level_arm_per_kcycle,501
+timer_wheel-r12,bench_r4_cmd_wait_max_cycles,21
+timer_wheel-r12,bench_r7_slot_after_cascade_cycles,520
+timer_wheel-r12,bench_rearm_per_kcycle,56
+timer_wheel-r12,bench_slot256_cycles,519
+timer_wheel-r12,cell_area_um2,12273.2
+timer_wheel-r12,core_area_um2,64024
+timer_wheel-r12,die_area_um2,64166.6
+timer_wheel-r12,excepted_endpoints,12
+timer_wheel-r12,exceptions,14
+timer_wheel-r12,hold_slack_ns,0.013712
+timer_wheel-r12,max_delays_ns,5.625
+timer_wheel-r12,period_ns,1.25
+timer_wheel-r12,power_mw,45.2274
+timer_wheel-r12,setup_slack_ns,0.052443
+timer_wheel-r12,synth_cells,64435
+timer_wheel-r12,timed_endpoints,57046
+timer_wheel-r12,wire_length_um,712484
