@@ -43,7 +43,8 @@ set_design_rules -same_polarity
 
 read_rtl -top $top {*}$rtl_files
 link_design $top
-read_sdc -read_dir /opt/signoff $sdc
+# A grade's constraints (constraints/g900) source the shared ones one folder up
+read_sdc -read_dir /opt/signoff -read_dir [file normalize constraints] $sdc
 
 # Synthesis maps against 140 ps more setup uncertainty than the constraints
 # give, kept for wires, placement repair and the clock tree; without it
