@@ -74,7 +74,9 @@ proc run_check {} {
     if {[info exists ::env(CHECK_EDIT)]} { source $::env(CHECK_EDIT) }
     read_spef $::env(CHECK_SPEF)
     set ::clock_tree_built 1
-    read_sdc $root/constraints/$mode.sdc
+    # The grade's constraints (CHECK_SDC_DIR), those of the 800 MHz grade unless named
+    set sdc_dir [expr {[info exists ::env(CHECK_SDC_DIR)] ? $::env(CHECK_SDC_DIR) : "constraints"}]
+    read_sdc $root/$sdc_dir/$mode.sdc
     set_propagated_clock [all_clocks]
 
     set pins 0

@@ -391,9 +391,10 @@ proc run_checks {} {
     # ==========================================================================
     # Constraints
     # ==========================================================================
+    # A grade's constraints source the shared ones, so each file is read with
+    # its sources in line
     foreach sdc $sdc_files {
-        set text [read [set channel [open $sdc]]]
-        close $channel
+        set text [exec python3 $root/flow/sdc_flatten.py $sdc]
         set found {}
         foreach line [split $text \n] {
             if {[regexp {^\s*set_timing_derate\s+-(early|late)\s+-(cell_delay|net_delay)\s+([0-9.]+)\s*(\[get_lib_cells.*)?$} $line -> edge kind value target]} {

@@ -3,8 +3,13 @@
 # ----------------------------------------------------------------------------
 # Times in ps, capacitances in fF, as the ASAP7 libraries give them.
 
-set core_period 1250
-set axi_period  2500
+# Clock periods of the grade. A grade's own constraints (constraints/g900)
+# set grade_core_period and grade_axi_period and then source this file, so
+# that every grade shares the rest; without them this is the 800 MHz grade.
+if {![info exists ::grade_core_period]} { set ::grade_core_period 1250 }
+if {![info exists ::grade_axi_period]}  { set ::grade_axi_period  2500 }
+set core_period $::grade_core_period
+set axi_period  $::grade_axi_period
 
 # ============================================================================
 # Clocks

@@ -178,3 +178,13 @@ foreach vt {R L SL} {
     }
 }
 set rcx_rules         $platform/rcx_patterns.rules
+
+# ============================================================================
+# Releases
+# ============================================================================
+# A release with settings of its own (release 1.3: flow/g900/settings.tcl)
+# names them in FLOW_RELEASE_SETTINGS; they are read after these, and again
+# after those of 1.2 by the stages that 1.3 shares with 1.2.
+if {[info exists ::env(FLOW_RELEASE_SETTINGS)]} {
+    foreach release_settings $::env(FLOW_RELEASE_SETTINGS) { source $release_settings }
+}

@@ -17,7 +17,8 @@ foreach lib [corner_libraries $corner] { read_liberty -corner $corner $lib }
 read_db $build_dir/final.odb
 read_spef -corner $corner $build_dir/final.spef
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+# The grade's constraints (SUMMARY_SDC_DIR), those of the 800 MHz grade unless named
+read_sdc [expr {[info exists ::env(SUMMARY_SDC_DIR)] ? $::env(SUMMARY_SDC_DIR) : "constraints"}]/$mode.sdc
 set_propagated_clock [all_clocks]
 
 proc record {args} { puts $::out [join $args \t] }
