@@ -277,6 +277,17 @@ buffers of all repairs together fall by half. The placed utilization meets
 its target with the area recovery of section 3.5; nine trials without it
 stood at 56.9 to 57.4%.
 
+The area recovery of section 3.5 stops once the cells stand 40 um2 under
+57%, after freeing 198 um2. Run under the same rules until no candidate is
+left (trial x1, on the clock-tree database of run s20), it sized 10,494 of
+11,703 buffers down and freed 492.9 um2. The sign-off then read 11,978 um2
+of cells, 78 um2 over the target, with no slew or load violation after
+detailed routing (worst data slew 92.8 ps at SS), setup +56.0 ps and hold
++12.8 ps. The last 78 um2 are therefore out of reach of sizing under these
+rules, and the cause stays in the RTL fan-outs of section 3.8. The release
+layout keeps the stopping point of section 3.5, so its figures are those of
+run s20.
+
 5. Risks and their checks
 =========================
 

@@ -104,10 +104,53 @@ every check passed but the goals (cell area 12,274 um2) and the record, for
 which no 1.2 row existed yet. Power was 45.0 mW, setup +58.5 ps, hold +13.5
 ps, IR drop 1.10%.
 
-6. What was not met
+6. Area recovery run to its end (trial x1)
+==========================================
+
+Trial x1 ran the route stage of 1.2 again on the clock-tree database of run
+s20 (commit c459540), with the rules of k2 (50 ps of setup slack at the
+cell, load slews within 70 ps, no cell below half its area) but with no
+stopping point, so that area recovery went on until no candidate was left.
+It was run outside the release build, whose layout is unchanged. The eco
+and final stages followed, and the sign-off's placement, electrical and
+slack checks read the result. The lines below are from its route log and
+from that sign-off run.
+
+::
+
+    route: area recovery sized down 10494 of 11703 buffers tried, 492.9 um2 of 1000157.8 needed
+    route: 0 violations after 1 calls
+    slew/func/SS 0 pins over; worst _092472_/A 0.0928 ns (at most 0.1)
+    figures: cell_area_um2=11978 setup_slack_ns=0.055996 hold_slack_ns=0.012761
+
+The table compares x1 with the release layout of s20.
+
+=============================  ==================  ==================
+Figure                         s20 (k2 rules)      x1 (run to the end)
+=============================  ==================  ==================
+Buffers tried                  1,767               11,703
+Buffers sized down             1,757               10,494
+Area freed                     197.9 um2           492.9 um2
+Cell area, sign-off            12,273 um2          11,978 um2
+Worst data slew, SS, routed    93.3 ps             92.8 ps
+Worst data slew, TT, routed    69.5 ps             73.9 ps
+Slew and load violations       0                   0
+Router violations              0                   0
+Worst setup, sign-off          +52.4 ps            +56.0 ps
+Worst hold, sign-off           +13.7 ps            +12.8 ps
+=============================  ==================  ==================
+
+Recovery to the end frees 295 um2 more than the release layout, and the
+slews stay within the limit after detailed routing, but the cell area still
+misses the 11,900 um2 goal by 78 um2. The lever is used up. The 1,209
+buffers that were tried and kept their size would break one of the three
+rules, and the others have no smaller size within half their area. Power, IR drop and the other checks were not run on x1.
+
+7. What was not met
 ===================
 
-No trial reached the 11,900 um2 goal. In k2 the registers (5,218 um2), the
+No trial reached the 11,900 um2 goal, x1 with area recovery run to its end
+included (11,978 um2). In k2 the registers (5,218 um2), the
 synthesized logic (5,168 um2), the gates and the tree (392 um2) and the
 hold, port, tie and scan cells (103 um2) come to 10,881 um2 before any
 buffer, and the buffers of the wide fan-outs took 1,390 to 1,600 um2 in

@@ -377,6 +377,16 @@ overflow and the router's DRC count.
      - 0
      - 79,153
      - 12,273
+   * - x1
+     - c459540, 1.2 trial
+     - area recovery run to its end on the tree of s20, sign-off's placement, electrical and slack checks
+     - +56.0
+     - 0.0
+     - +12.8
+     - 0
+     - 0
+     - 79,153
+     - 11,978
 
 Runs b04 and b07 are trial builds of the back end on RTL that was still
 changing; their timing is the router's own extraction at SS. Run s01 is the
@@ -432,3 +442,6 @@ the cell census. Run s19 signed off d3's layout in full and failed only the
 cell area goal and the record, which had no 1.2 row yet. Run s20 is the
 whole ``make signoff`` of all three releases, whose 1.2 layout is that of
 k2, and run s21 the release check of the 1.2 configuration on its build.
+Trial x1 ran the area recovery of 1.2 until no buffer was left to size, on
+the clock-tree database of s20 and outside the release build
+(``r12_trials.rst``, section 6).
