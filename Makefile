@@ -145,8 +145,10 @@ test-checks: $(FLOW_DIR)/place.def $(FLOW_DIR)/pdn.def
 	    echo "test-checks: $$name fails $$item as expected"; \
 	done
 
+# The early sign-off has a folder of its own, since CI runs it beside the
+# sign-off's bench checks
 ci-flow: flow-logs check-floorplan
-	signoff run signoff/$(TOP).toml --early $(FLOW_DIR)/place.def
+	signoff run signoff/$(TOP).toml --early $(FLOW_DIR)/place.def --out build/signoff/$(TOP)-early
 
 $(FLOW_DIR)/place.png: $(FLOW_DIR)/place.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ openroad -exit -no_splash flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
@@ -161,20 +163,41 @@ clean-flow:
 # ============================================================================
 # Continuous integration
 # ============================================================================
-# The README's test command. Each part fails on its own: the sign-off's
-# design, bench, coverage and mutant checks, the bench with its RTL probes,
-# the flow through placement with its log scan, floorplan check and early
-# sign-off, the equivalence of the placed netlist with the RTL, the reset X
-# check, the scan shift, and the failure cases of the project's own checks;
-# then the 1.2 flow through placement with its own checks of the same kinds.
+# The README's test command. Each part fails on its own, in three lanes that
+# run side by side at CI_THREADS threads each, so that CI ends within about
+# 20 minutes on an idle machine:
+#   RTL and bench   the sign-off's design, bench, coverage and mutant checks
+#                   for 1.0 and the ECO, the bench with its RTL probes, the
+#                   reset X check and the failure cases of these checks
+#   1.0 layout      the flow through placement with its log scan, floorplan
+#                   check and early sign-off, the equivalence of the placed
+#                   netlist with the RTL, the scan shift and the failure cases
+#                   of the floorplan and scan checks
+#   1.3 layout      the 1.3 flow through placement with the same checks
+# The 1.2 flow runs the stages that 1.3 runs, with settings of its own, and
+# is placed in make signoff only.
 -include checks/checks.mk
 
-.PHONY: ci ci-bench
+.PHONY: ci ci-bench ci-lane-rtl ci-lane-1-0 ci-lane-1-3
+
+CI_THREADS ?= 4
 
 ci-bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants
 
-ci: ci-bench ci-eco test-eco-bench test-eco-defer probe-bench test-probe-bench ci-flow equiv xprop test-xprop scan-shift test-scan-shift test-checks ci-r12
+ci-lane-rtl:
+	$(MAKE) -j1 ci-bench ci-eco test-eco-bench test-eco-defer probe-bench test-probe-bench xprop test-xprop
+
+ci-lane-1-0:
+	$(MAKE) -j1 ci-flow equiv scan-shift test-scan-shift test-checks
+
+ci-lane-1-3:
+	$(MAKE) -j1 ci-g900
+
+# The patched sources are made once, ahead of the lanes that read them
+ci:
+	$(MAKE) eco-src
+	$(MAKE) -j3 --output-sync=recurse THREADS=$(CI_THREADS) ci-lane-rtl ci-lane-1-0 ci-lane-1-3
 
 # ============================================================================
 # Back end
