@@ -444,3 +444,103 @@ gives each finding as it was raised, with the outcome in the 1.2 layout.
        trial, with the activity of a gate-level run of the sustained mix on
        the 1.2 netlist, and grouped as for 1.1.
      - sign-off power goal; power by group
+
+7. Review of the release 1.3 closure plan
+=========================================
+
+The release 1.3 closure plan was reviewed apart from its writing, from the
+requirements, the design plan, the interface datasheet, the closure plan
+and the limits of the 900 MHz grade alone. The cases were worked at 1.111
+ns from the plan's own figures. The table gives each finding as it was
+raised, with the outcome in the plan and in the 1.3 layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Outcome
+     - Cover
+   * - T1
+     - The plan added about 10,000 cells to 1.2 for only 227 um2 (0.022 um2
+       a cell), where 1.0's layout added 0.085 um2 a cell. At that rate the
+       cells would take 58.7 to 58.8% of the L, at the edge of the 59%
+       limit, and the area recovery would not be idle.
+     - high
+     - Fixed in the plan: the estimate is now that of trial g0 (12,531.5
+       um2, 57.45% of the L), and the plan gives the 1.0 rate and the
+       reason why small setup buffers cost less. Area recovery stays in the
+       flow and keeps the 59% limit if a layout reaches it. The buffer
+       arithmetic is given exactly (13,257 more setup buffers, 4,548 fewer
+       slew buffers).
+     - own floorplan check (placed_util) on the final layout; cell census
+   * - T2
+     - Section 3.3 gave +32.3 ps for the address half of the pointer chase,
+       while the plan's own classes fail there by 7.6 ps (list head to the
+       context address) and 37.8 ps (walker position to a bucket enable).
+     - medium
+     - Fixed in the plan: section 3.3 gives all three figures, names
+       synthesis at the grade's clock as the fix, and names the fall-back
+       (the bank select of the next link moved into the read half) as an
+       RTL change held back. In trial g0 the classes close with +85.0 ps
+       and +69.0 ps.
+     - sign-off setup; path classes of the 1.3 layout (``make g900-paths``)
+   * - T3
+     - The wire column held net delay alone, so the repeaters of a long
+       event route were counted as logic, and the event path's 992 ps could
+       not show whether it was long in distance.
+     - medium
+     - Fixed in the method: the class table now gives buffers and inverters
+       apart from the gates, and the span of each path. The event path's
+       worst pair in 1.2 spans 74 um with 183 ps in buffers, so it is gate
+       delay, and trial g0 closes it with +87.0 ps with no change to the
+       placement.
+     - path classes of the 1.3 layout; sign-off setup
+   * - T4
+     - Useful skew on a clock gate delays every register under it by about
+       70 ps, and a gate over a port register would take an event output at
+       +65 ps below zero and break the port-register skew.
+     - medium
+     - Fixed in the plan: no useful skew is used in 1.3, and section 4.5
+       bars any gate whose registers include a port register, should a
+       later layout need skew.
+     - sign-off clocks check (port skew); sign-off setup and hold
+   * - T5
+     - The plan gave no IR figure for the grade, with 9/8 of the macro
+       power and of the cells' current.
+     - medium
+     - Fixed in the plan: section 4.9 gives the 1.2 drop per rail (VDD
+       1.11%, VSS 0.94%) against the 2% limit. The sign-off reads the drop
+       at the grade's macro powers in the whole run of the release; trial
+       g0 was not read for IR.
+     - sign-off ir check at 3.375 and 1.125 mW
+   * - T6
+     - The hold estimate copied 1.2, though LVT and SLVT cells are faster
+       at FF too, and 1.0's worst register hold (+11.9 ps) was an axi_clk to
+       clk path on the AXI write data with no common path credit.
+     - medium
+     - Fixed in the plan: section 4.8 states the hazard and the order
+       (flavours chosen before hold repair, hold judged at FF after every
+       sizing), and the estimate is that of trial g0, whose worst hold at FF
+       was +11.3 ps in the sign-off (1.2: +13.7 ps).
+     - sign-off hold at FF in both modes; hold cells in the census
+   * - T7
+     - Section 3.2 gave clk to axi_clk the same 1,071 ps as clk to clk,
+       though the launch sits on the later clk tree and the capture on the
+       earlier axi_clk tree, 64 to 160 ps later, and the AXI writes rely on
+       that offset the other way.
+     - low
+     - Fixed in the plan: section 3.2 states the offset for both crossings,
+       and the path classes now hold clk_to_axi apart (+215.8 ps in the
+       1.2 layout at the grade's clocks).
+     - path classes of the 1.3 layout; sign-off setup
+   * - T8
+     - Arithmetic and wording: "all but 62" of the failing endpoints should
+       read 21, the range of logic starts at 981 ps, and the interface
+       datasheet still gives only 800 and 400 MHz and a tick of 800 cycles.
+     - low
+     - Fixed: the plan's figures are corrected, and the interface datasheet
+       gives the clocks and the tick of both grades.
+     - none needed

@@ -22,10 +22,10 @@ launched, on the rising edge of its clock.
 ======================  ====  ========  ==============================================================
 Port                    Dir   Clock     Function
 ======================  ====  ========  ==============================================================
-``clk``                 in    --        core clock, 800 MHz
-``axi_clk``             in    --        register clock, 400 MHz, ``clk`` divided by 2
-                                        outside the block, rising edges aligned with
-                                        ``clk``
+``clk``                 in    --        core clock, 800 MHz (900 MHz in release 1.3)
+``axi_clk``             in    --        register clock, 400 MHz (450 MHz in release
+                                        1.3), ``clk`` divided by 2 outside the block,
+                                        rising edges aligned with ``clk``
 ``rst_n``               in    async     core reset, active low
 ``axi_rst_n``           in    async     register-port reset, active low
 ``tick_toggle``         in    async     each edge is one wheel tick
@@ -62,8 +62,8 @@ The AXI4-Lite ports are ``axi_awvalid``, ``axi_awready``, ``axi_awaddr[11:0]``,
 2^32. A level change of ``tick_toggle`` that meets setup at ``clk`` edge *k* is
 taken by the second synchronizer stage at edge *k*\ +1, which is the
 *synchronized tick*, and ``now`` counts it from edge *k*\ +2 on. Ticks must be
-at least 8 ``clk`` cycles apart. A tick is 800 cycles in the product, and the
-testbench may run them faster.
+at least 8 ``clk`` cycles apart. A tick is 800 cycles in the product at 800
+MHz and 900 cycles at 900 MHz, and the testbench may run them faster.
 
 The mover works through the ticks in order. Its *position* ``P`` is the last
 tick whose slots it has detached. ``P`` follows ``now`` within a few cycles

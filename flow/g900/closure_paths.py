@@ -3,7 +3,9 @@
 classes of the release 1.3 closure plan (section 2), and print, as RST
 tables: the slack histogram of all endpoints, the failing endpoints by
 class, and the worst path of each class with its delay broken into clock,
-memory access, logic and wire.
+memory access, logic gates, buffers and inverters (the repeaters of repair,
+which carry the wires' load), and wire, with the span from its first pin
+to its last.
 
     closure_paths.py PATHS.json [--period PS]
 
@@ -18,6 +20,8 @@ import sys
 CLASSES = [
     ("axi_to_clk", "AXI write into the clk-domain counters",
      lambda s, e, sc, tc: sc == "axi_clk" and tc == "clk"),
+    ("clk_to_axi", "clk registers into the AXI slave (axi_clk)",
+     lambda s, e, sc, tc: sc == "clk" and tc == "axi_clk"),
     ("gate_enable", "enables of the clock gates",
      lambda s, e, sc, tc: re.search(r"(^clockgate|u_icg)", e) is not None),
     ("pointer_chase", "pointer chase: link word to the next link or context address",
@@ -42,6 +46,7 @@ CLASSES = [
      lambda s, e, sc, tc: True),
 ]
 MACRO = re.compile(r"^fakeram7_")
+REPEATER = re.compile(r"^(BUF|INV|HB)")
 
 
 def classify(path):
@@ -61,10 +66,13 @@ def breakdown(path):
     source = path["source_path"]
     launch_clock = path.get("source_clock_path") or []
     capture_clock = path.get("target_clock_path") or []
-    parts = {"outside": 0.0, "memory": 0.0, "logic": 0.0, "wire": 0.0}
+    parts = {"outside": 0.0, "memory": 0.0, "logic": 0.0, "buffers": 0.0, "wire": 0.0}
     launch = ps(launch_clock[-1]["arrival"]) if launch_clock else 0.0
     first = source[0]
-    if launch_clock:
+    if not first["instance"]:
+        # An input port: its delay outside counts from the reference clock
+        parts["outside"] += ps(first["arrival"]) - launch
+    elif launch_clock:
         kind = "memory" if MACRO.match(first["cell"]) else "logic"
         parts[kind] += ps(first["arrival"]) - launch
     else:
@@ -72,7 +80,12 @@ def breakdown(path):
     for before, after in zip(source, source[1:]):
         delay = ps(after["arrival"]) - ps(before["arrival"])
         if after["instance"] and after["instance"] == before["instance"]:
-            parts["memory" if MACRO.match(after["cell"]) else "logic"] += delay
+            if MACRO.match(after["cell"]):
+                parts["memory"] += delay
+            elif REPEATER.match(after["cell"]):
+                parts["buffers"] += delay
+            else:
+                parts["logic"] += delay
         else:
             parts["wire"] += delay
     arrival = ps(path["data_arrival_time"])
@@ -87,6 +100,12 @@ def breakdown(path):
     parts["crpr"] = ps(path.get("crpr", 0.0))
     parts["setup"] = ps(path.get("margin", 0.0))
     return parts
+
+
+def distance(path):
+    """Manhattan distance in um from the path's first to its last pin."""
+    first, last = path["source_path"][0], path["source_path"][-1]
+    return 1e6 * (abs(first["x"] - last["x"]) + abs(first["y"] - last["y"]))
 
 
 def table(header, rows):
@@ -144,7 +163,8 @@ def main():
         worst_rows.append([key, f"{ps(worst['slack']):.1f}", worst["startpoint"], worst["endpoint"],
                            f"{parts['launch_latency']:.0f}", f"{parts['capture_latency']:.0f}",
                            f"{parts['crpr']:.0f}", f"{parts['outside']:.0f}", f"{parts['memory']:.0f}",
-                           f"{parts['logic']:.0f}", f"{parts['wire']:.0f}", f"{parts['setup']:.0f}"])
+                           f"{parts['logic']:.0f}", f"{parts['buffers']:.0f}", f"{parts['wire']:.0f}",
+                           f"{parts['setup']:.0f}", f"{distance(worst):.0f}"])
     # Paths that a memory launches, worst of each kind
     memory_rows = []
     for path in json.load(open(name + ".memories"))["checks"]:
@@ -152,16 +172,17 @@ def main():
         memory_rows.append([re.sub(r"\[\d+\]|\d(?=\.u_macro)", "*", path["startpoint"].split("/")[0]),
                             f"{ps(path['slack']):.1f}", path["endpoint"], f"{parts['launch_latency']:.0f}",
                             f"{parts['capture_latency']:.0f}", f"{parts['memory']:.0f}", f"{parts['logic']:.0f}",
-                            f"{parts['wire']:.0f}", f"{parts['setup']:.0f}"])
+                            f"{parts['buffers']:.0f}", f"{parts['wire']:.0f}", f"{parts['setup']:.0f}"])
     if len(memory_rows) != 3:
         sys.exit(f"closure_paths: {len(memory_rows)} memory paths, expected 3")
     print("Setup by path class\n")
     print(table(["class", "description", "worst (ps)", "failing", "TNS (ps)"], rows))
     print("\nWorst path launched by each kind of memory, delays in ps\n")
-    print(table(["memory", "slack", "to", "launch clk", "capture clk", "memory", "logic", "wire", "setup"], memory_rows))
+    print(table(["memory", "slack", "to", "launch clk", "capture clk", "memory", "logic", "buffers", "wire", "setup"],
+                memory_rows))
     print("\nWorst path of each class, delays in ps\n")
     print(table(["class", "slack", "from", "to", "launch clk", "capture clk", "CRPR", "outside",
-                 "memory", "logic", "wire", "setup"], worst_rows))
+                 "memory", "logic", "buffers", "wire", "setup", "span um"], worst_rows))
 
 
 if __name__ == "__main__":
