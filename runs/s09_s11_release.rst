@@ -229,7 +229,7 @@ Its figures equal those of s09 but for the review2 race counts, which s09's
 bench printed while the probes were bound in it. The mutant draw gives the
 counts of s08, and a run of the mutant check alone on the same bench listed
 the same survivors (5, 9 and 27 over all modules, 91, 100 and 106 over
-control logic); the README lists each with its cause. The clock trunks lie
+control logic); the release notes (section 1.4) list each with its cause. The clock trunks lie
 on M6 (5,769.6 um) and M7 (6,478.0 um). Every own check of ``make signoff`` passed on the build of s10, the bench with its
 probes in each of its twelve runs:
 
