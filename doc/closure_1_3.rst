@@ -81,13 +81,16 @@ and the 1.2 layout keeps its +13.7 ps at FF.
 ----------------
 
 Each endpoint's worst path is put in the first class that it matches, in
-the order of the table. The table gives the worst slack of each class among
+the order of the table. Paths to output ports count with the registers
+that they start from, and the set_max_delay bounds of the asynchronous
+inputs form a class of their own. The table gives the worst slack of each class among
 the paths within 250 ps, its failing endpoints and their total negative
 slack.
 
 =============  ==========================================================  ==========  =======  ========
 Class          Paths                                                       Worst (ps)  Failing  TNS (ps)
 =============  ==========================================================  ==========  =======  ========
+async_inputs   bounded wires from tick_toggle and the resets               +109.1      0        0
 axi_to_clk     AXI write strobe and data into the clk-domain counters      -86.7       36       -1,108
 clk_to_axi     clk registers into the AXI slave                            +215.8      0        0
 gate_enable    enables of the clock gates of synthesis and the RTL         -60.9       9        -243
@@ -380,6 +383,7 @@ extraction with the grade's constraints.
 =============  =====================  =====================
 Class          1.2 layout (s20)       g0
 =============  =====================  =====================
+async_inputs   +109.1 ps              +113.7 ps
 axi_to_clk     -86.7 ps, 36 failing   +57.3 ps
 clk_to_axi     +215.8 ps              more than +250 ps
 gate_enable    -60.9 ps, 9 failing    +110.1 ps

@@ -101,3 +101,14 @@ with its sources in line (``flow/sdc_flatten.py``).
 
 The sign-off's IR, DRC, LVS and the other checks were not run on g0. They
 run on the release layout in the whole ``make signoff``.
+
+The scripts that this release adds stop on a bad input, and each was seen
+to do so once. ``flow/g900/closure_paths.py`` stopped on a copy of the g0
+paths with one arrival moved 50 ps late (``parts of
+u_timebase.u_sync.meta$_SDFF_PP0_/D add up to 477.2 ps, arrival 527.2``) and
+on a slack table with an unparsed line. ``flow/sdc_flatten.py`` stopped on a
+file with a relative source line of another form, and ``flow/vt_groups.py``
+on a table without the census header. The first version of the path
+classes left out the paths to output ports and the bounds of the
+asynchronous inputs, since it read only register checks; it now takes both
+and stops on a path of any other type.

@@ -18,6 +18,8 @@ import sys
 
 # Path classes, first match wins: (key, title, test on start, end, clocks)
 CLASSES = [
+    ("async_inputs", "bounded wires from the asynchronous inputs to their synchronizers",
+     lambda s, e, sc, tc: tc is None),
     ("axi_to_clk", "AXI write into the clk-domain counters",
      lambda s, e, sc, tc: sc == "axi_clk" and tc == "clk"),
     ("clk_to_axi", "clk registers into the AXI slave (axi_clk)",
@@ -145,8 +147,9 @@ def main():
     # Classes
     by_class = {key: [] for key, _, _ in CLASSES}
     for path in paths:
-        if path.get("type") != "check" or path.get("path_type") != "max":
-            continue
+        if path.get("type") not in ("check", "output_delay", "path_delay") or path.get("path_type") != "max":
+            sys.exit(f"closure_paths: a path of unknown type {path.get('type')} {path.get('path_type')}")
+        breakdown(path)
         by_class[classify(path)].append(path)
     rows = []
     worst_rows = []
