@@ -404,3 +404,59 @@ Liberty views, or of the *Denebola-TW timing summary, run s20*
 (``doc/timing_summary_1_2.rst``), section 5, and not those of section 4.2.
 The netlist, SPEF and Liberty views are new, so a top that times the block
 flat or as one cell takes the views of 1.2.
+
+11. Release 1.3
+===============
+
+Release 1.3 is the function of 1.1 laid out anew for the 900 MHz grade
+(run s22): ``clk`` at 1.111 ns and ``axi_clk`` at 2.222 ns, divided from
+the same source and aligned with it as before. ``make g900-handoff`` writes
+its views to ``build/g900/handoff``, read back as in section 7. The
+outline, the notch, the 288 signal pins and the supply straps are those of
+1.0, and the abstract of 1.3 equals that of 1.0 in each, so a top placed
+against 1.0 takes 1.3 in the same place. The port budgets outside the
+block are those of 1.0 in ns (625 ps for ``cmd_*``, 440 ps for ``evt_*``
+and ``crd_*``, 1.25 ns for ``axi_*``), and the SDC of both modes in the
+hand-off gives the grade's clocks. The table gives what differs for a top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.2 (s20)
+     - 1.3 (s22)
+   * - Clocks
+     - 800 and 400 MHz
+     - 900 and 450 MHz
+   * - Worst setup and hold slack inside the block, sign-off
+     - +52.4 ps, +13.7 ps
+     - +52.0 ps, +11.3 ps
+   * - ``clk`` latency at SS, earliest to latest, derated
+     - 295.7 to 391.8 ps
+     - 290.9 to 383.6 ps
+   * - ``axi_clk`` latency at SS, earliest to latest, derated
+     - 195.1 to 237.1 ps
+     - 187.5 to 229.7 ps
+   * - Scan chains 0 to 6 (``clk``)
+     - 1,963 flops each, in the order of the 1.2 tree
+     - 1,963 flops each, in the order of the 1.3 tree
+   * - Power, sustained mix
+     - 45.2 mW
+     - 50.6 mW
+   * - Static IR drop, VDD and VSS
+     - 1.11%, 0.94% (s21)
+     - 1.26%, 1.16%
+   * - Macro power for the IR analysis, 2048x39 and 256x32
+     - 3.0 and 1.0 mW
+     - 3.375 and 1.125 mW
+
+The chains hold the same registers as in 1.2, ordered along the 1.3 tree,
+so test patterns are generated from the 1.3 netlist. ``scan_en`` opens the
+clock gates of synthesis as in 1.2, and shift runs at 100 MHz as in every
+release. A top that balances its own sinks against the block takes the
+latencies of the 1.3 Liberty views, or of the *Denebola-TW timing summary,
+run s22* (``doc/timing_summary_1_3.rst``), section 5. Hold inside the block
+is 2.4 ps tighter than in 1.2 at FF, and the ports keep the 6 ps of port
+hold margin of 1.0. A tick of the wheel is 900 ``clk`` cycles at this grade
+(*Denebola-TW interface datasheet*, section 2), and the bench goals hold in
+cycles as at 800 MHz.

@@ -24,6 +24,31 @@ timer_wheel,setup_slack_ns,0.068688
 timer_wheel,synth_cells,72230
 timer_wheel,timed_endpoints,56376
 timer_wheel,wire_length_um,638181
+timer_wheel-900,bench_cascade_per_kcycle,490
+timer_wheel-900,bench_cmd_per_kcycle,566
+timer_wheel-900,bench_cycles,44287
+timer_wheel-900,bench_first_event_cycles,9
+timer_wheel-900,bench_moved_per_kcycle,587
+timer_wheel-900,bench_one_bank_arm_per_kcycle,338
+timer_wheel-900,bench_one_bank_moved_per_kcycle,334
+timer_wheel-900,bench_one_level_arm_per_kcycle,501
+timer_wheel-900,bench_r4_cmd_wait_max_cycles,21
+timer_wheel-900,bench_r7_slot_after_cascade_cycles,520
+timer_wheel-900,bench_rearm_per_kcycle,56
+timer_wheel-900,bench_slot256_cycles,519
+timer_wheel-900,cell_area_um2,12531.5
+timer_wheel-900,core_area_um2,64024
+timer_wheel-900,die_area_um2,64166.6
+timer_wheel-900,excepted_endpoints,12
+timer_wheel-900,exceptions,14
+timer_wheel-900,hold_slack_ns,0.011307
+timer_wheel-900,max_delays_ns,5.625
+timer_wheel-900,period_ns,1.111
+timer_wheel-900,power_mw,50.6158
+timer_wheel-900,setup_slack_ns,0.051961
+timer_wheel-900,synth_cells,66404
+timer_wheel-900,timed_endpoints,57046
+timer_wheel-900,wire_length_um,645578
 timer_wheel-eco,bench_cascade_per_kcycle,490
 timer_wheel-eco,bench_cmd_per_kcycle,566
 timer_wheel-eco,bench_cycles,44287
