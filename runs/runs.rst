@@ -377,16 +377,6 @@ overflow and the router's DRC count.
      - 0
      - 79,153
      - 12,273
-   * - g0
-     - 99b3816, 1.3 trial
-     - 1.2 stages at the 900 MHz grade, sign-off's placement, electrical, slack and power checks
-     - +52.0
-     - 0.0
-     - +11.3
-     - 0
-     - 0
-     - 89,303
-     - 12,532
    * - x1
      - c459540, 1.2 trial
      - area recovery run to its end on the tree of s20, sign-off's placement, electrical and slack checks
@@ -397,6 +387,36 @@ overflow and the router's DRC count.
      - 0
      - 79,153
      - 11,978
+   * - g0
+     - 99b3816, 1.3 trial
+     - 1.2 stages at the 900 MHz grade, sign-off's placement, electrical, slack and power checks
+     - +52.0
+     - 0.0
+     - +11.3
+     - 0
+     - 0
+     - 89,303
+     - 12,532
+   * - s22
+     - 73a6fd0, 1.0, 1.1, 1.2 and 1.3
+     - whole sign-off of all four with ``--record``
+     - 1.0: +68.7; ECO: +36.7; 1.2: +52.4; 1.3: +52.0
+     - 0.0
+     - 1.0: +10.0; ECO: +10.0; 1.2: +13.7; 1.3: +11.3
+     - 0
+     - 0
+     - 89,303 (1.3)
+     - 12,531 (1.3)
+   * - s23
+     - 73a6fd0, release 1.3
+     - 1.3 release check on the build of s22
+     - +52.0
+     - 0.0
+     - +11.3
+     - 0
+     - 0
+     - 89,303
+     - 12,531
 
 Runs b04 and b07 are trial builds of the back end on RTL that was still
 changing; their timing is the router's own extraction at SS. Run s01 is the
@@ -413,7 +433,7 @@ Records of the runs: ``p01_first_placement.rst``, ``p03_chain_address.rst``,
 ``p06_insert_stage.rst``, ``s04_grid_and_rules.rst``, ``s05_s06_signoff.rst``,
 ``s07_s08_signoff.rst``, ``s09_s11_release.rst``, ``s12_s14_release_1_1.rst``,
 ``s15_s16_deferral_test.rst``, ``s17_s18_area_recovery.rst``,
-``r12_trials.rst``, ``s19_s21_release_1_2.rst``, ``g0_900_first_trial.rst``. From run s04
+``r12_trials.rst``, ``s19_s21_release_1_2.rst``, ``g0_900_first_trial.rst``, ``s22_s23_release_1_3.rst``. From run s04
 on, the sign-off rows give the sign-off's own figures: worst setup and hold
 slack over all corners and modes, and the DRC deck's judged markers. Overflow is
 the global router's count after its last repair, and detailed routing of
@@ -456,4 +476,7 @@ Trial x1 ran the area recovery of 1.2 until no buffer was left to size, on
 the clock-tree database of s20 and outside the release build
 (``r12_trials.rst``, section 6). Trial g0 is the first layout of release
 1.3, at the 900 MHz grade, judged by the router after the tree and by four
-checks of the sign-off once routed (``g0_900_first_trial.rst``).
+checks of the sign-off once routed (``g0_900_first_trial.rst``). Run s22 is
+the whole ``make signoff`` of all four releases, whose 1.3 layout equals
+that of g0, and run s23 the release check of the 1.3 configuration on its
+build (``s22_s23_release_1_3.rst``).
