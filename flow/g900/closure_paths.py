@@ -122,6 +122,10 @@ def main():
         sys.exit(__doc__)
     name = sys.argv[1]
     paths = json.load(open(name))["checks"]
+    kind = paths[0].get("path_type") if paths else None
+    check = {"max": "setup", "min": "hold"}.get(kind)
+    if check is None:
+        sys.exit(f"closure_paths: no setup or hold paths in {name}")
     slacks = []
     for line in open(name + ".slacks"):
         fields = line.rstrip("\n").split("\t")
@@ -139,7 +143,7 @@ def main():
     for low, high in zip(edges, edges[1:]):
         rows.append([f"{low} to {high}", sum(1 for s in slacks if low <= s < high)])
     rows.append([f">= {edges[-1]}", sum(1 for s in slacks if s >= edges[-1])])
-    print("Endpoint slack, setup, SS\n")
+    print(f"Endpoint slack, {check}\n")
     print(table(["slack (ps)", "endpoints"], rows))
     print(f"\n{len(slacks)} endpoints, worst {min(slacks):.1f} ps, "
           f"{sum(1 for s in slacks if s < 0)} failing, total negative slack {sum(s for s in slacks if s < 0):.1f} ps\n")
@@ -147,7 +151,7 @@ def main():
     # Classes
     by_class = {key: [] for key, _, _ in CLASSES}
     for path in paths:
-        if path.get("type") not in ("check", "output_delay", "path_delay") or path.get("path_type") != "max":
+        if path.get("type") not in ("check", "output_delay", "path_delay") or path.get("path_type") != kind:
             sys.exit(f"closure_paths: a path of unknown type {path.get('type')} {path.get('path_type')}")
         breakdown(path)
         by_class[classify(path)].append(path)
@@ -178,7 +182,7 @@ def main():
                             f"{parts['buffers']:.0f}", f"{parts['wire']:.0f}", f"{parts['setup']:.0f}"])
     if len(memory_rows) != 3:
         sys.exit(f"closure_paths: {len(memory_rows)} memory paths, expected 3")
-    print("Setup by path class\n")
+    print(f"{check.capitalize()} by path class\n")
     print(table(["class", "description", "worst (ps)", "failing", "TNS (ps)"], rows))
     print("\nWorst path launched by each kind of memory, delays in ps\n")
     print(table(["memory", "slack", "to", "launch clk", "capture clk", "memory", "logic", "buffers", "wire", "setup"],

@@ -72,8 +72,9 @@ g900-power-groups: $(G900_FLOW)/final.odb
 	    asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_2048x39.lef fakeram7_256x32.lef) | tee $(G900_FLOW)/power_groups.txt
 	python3 flow/vt_groups.py $(G900_FLOW)/census_kinds.tsv | tee $(G900_FLOW)/vt_groups.txt
 
-# Setup paths of the 1.3 layout by path class at the grade's clocks, on the
-# sign-off's extracted routes at SS (release 1.3 closure plan, section 2)
+# Setup paths at SS and hold paths at FF of the 1.3 layout by path class at
+# the grade's clocks, on the sign-off's extracted routes (release 1.3
+# closure plan, section 2)
 G900_SPEF := build/signoff/$(TOP)-900/parasitics/SS.spef
 g900-paths: $(G900_FLOW)/final.odb
 	@test -s $(G900_SPEF) || { echo "g900-paths: $(G900_SPEF) missing, run the 1.3 sign-off first"; exit 1; }
@@ -82,6 +83,11 @@ g900-paths: $(G900_FLOW)/final.odb
 	    $(CHECK_RUN) flow/g900/closure_paths.tcl > $(G900_FLOW)/closure_paths.log 2>&1 \
 	    || { tail -5 $(G900_FLOW)/closure_paths.log; exit 1; }
 	python3 flow/g900/closure_paths.py $(G900_FLOW)/closure_paths.json | tee $(G900_FLOW)/closure_paths.txt
+	CLOSURE_DB=$(G900_FLOW)/final.odb CLOSURE_SPEF=$(dir $(G900_SPEF))FF.spef CLOSURE_SDC=constraints/g900/func.sdc \
+	    CLOSURE_CORNER=FF CLOSURE_DELAY=min CLOSURE_OUT=$(G900_FLOW)/closure_hold.json CLOSURE_SLACK_MAX=40 \
+	    $(CHECK_RUN) flow/g900/closure_paths.tcl > $(G900_FLOW)/closure_hold.log 2>&1 \
+	    || { tail -5 $(G900_FLOW)/closure_hold.log; exit 1; }
+	python3 flow/g900/closure_paths.py $(G900_FLOW)/closure_hold.json | tee $(G900_FLOW)/closure_hold.txt
 
 # ============================================================================
 # Sign-off
