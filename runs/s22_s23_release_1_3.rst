@@ -55,4 +55,4 @@ release bars, with nothing open:
 
 CI (``make ci``, three lanes at four threads each) passed on a clean clone
 of commit 73a6fd0 in 626 s on an otherwise idle machine, before s22
-started.
+started, and on commit 44b334c in 592 s after s23.
