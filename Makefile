@@ -24,6 +24,10 @@ COMMON    ?= flow/settings.tcl flow/common.tcl
 # Settings that the floorplan check judges by, where a release has its own
 CHECK_SETTINGS ?=
 CHECK_SETTINGS_ENV = $(if $(CHECK_SETTINGS),CHECK_SETTINGS=$(CHECK_SETTINGS))
+
+# A layout made on another's database names that one's spare list, and the
+# spares that its change joined
+CHECK_SPARES_ENV ?=
 # The floorplan check reads the constraints of the grade
 CHECK_SDC_ENV = $(if $(filter-out constraints,$(SDC_DIR)),CHECK_SDC="$(SDC_DIR)/func.sdc $(SDC_DIR)/shift.sdc")
 
@@ -481,7 +485,7 @@ signoff:
 
 FLOORPLAN_DEF ?= $(FLOW_DIR)/pdn.def
 check-floorplan-final: $(FLOW_DIR)/final.def $(FLOORPLAN_DEF)
-	CHECK_DEF=$< CHECK_FROZEN_DEF=$(FLOORPLAN_DEF) $(CHECK_SETTINGS_ENV) $(CHECK_SDC_ENV) $(CHECK_RUN) checks/floorplan_check.tcl 2>&1 \
+	CHECK_DEF=$< CHECK_FROZEN_DEF=$(FLOORPLAN_DEF) $(CHECK_SETTINGS_ENV) $(CHECK_SDC_ENV) $(CHECK_SPARES_ENV) $(CHECK_RUN) checks/floorplan_check.tcl 2>&1 \
 	    | grep -v "^\[INFO ODB" | tee $(FLOW_DIR)/floorplan_check_final.log
 
 # ============================================================================
@@ -498,3 +502,8 @@ include flow/r12/r12.mk
 # Release 1.3
 # ============================================================================
 include flow/g900/g900.mk
+
+# ============================================================================
+# Release 1.4
+# ============================================================================
+-include flow/g900s/g900s.mk

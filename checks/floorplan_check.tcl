@@ -389,6 +389,203 @@ proc run_checks {} {
         [format "SLVT %.1f%% of %d cells, at most %.0f%%" [expr {100 * $slvt}] $total [expr {100 * $slvt_max_share}]]
 
     # ==========================================================================
+    # Spares
+    # ==========================================================================
+    # Only for a layout whose settings name spare groups. The spare step's
+    # list holds each spare with its master and its group's centre.
+    if {[info exists spare_mix]} {
+        set list_file [expr {[info exists ::env(CHECK_SPARES)] ? $::env(CHECK_SPARES) : [file join [file dirname $::env(CHECK_DEF)] spares.tsv]}]
+        set listed {}
+        set centres {}
+        set channel [open $list_file]
+        gets $channel
+        while {[gets $channel line] >= 0} {
+            lassign [split $line \t] group x y name master
+            dict set listed $name [list $group $master]
+            dict set centres $group [list $x $y]
+        }
+        close $channel
+
+        set per_group {}
+        foreach {master count tie} $spare_mix { dict incr per_group $master $count }
+        foreach master $spare_ties { dict incr per_group $master }
+        set groups [dict size $centres]
+
+        set found {}
+        set boxes {}
+        foreach inst [$block getInsts] {
+            if {![regexp {^spare_([0-9]+)_} [$inst getName] -> group]} continue
+            dict set found [$inst getName] $inst
+            set box [$inst getBBox]
+            set group [scan $group %d]
+            if {[dict exists $boxes $group]} {
+                lassign [dict get $boxes $group] x0 y0 x1 y1
+                dict set boxes $group [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+                    [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+            } else {
+                dict set boxes $group [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+
+        # Count by kind against the list and the settings. Repair may size a
+        # spare flop, so any scan flop counts as the mix's flop.
+        set flop_master [lindex [lsearch -inline -glob [dict keys $per_group] SDF*] 0]
+        set counts {}
+        dict for {name inst} $found {
+            set master [[$inst getMaster] getName]
+            if {[string match SDF* $master] && $flop_master ne ""} { set master $flop_master }
+            dict incr counts $master
+        }
+        set notes {}
+        dict for {master count} $per_group {
+            set wanted [expr {$count * $groups}]
+            set have [expr {[dict exists $counts $master] ? [dict get $counts $master] : 0}]
+            if {$have != $wanted} { lappend notes "$have $master of $wanted" }
+        }
+        dict for {master count} $counts {
+            if {![dict exists $per_group $master]} { lappend notes "$count $master not in the mix" }
+        }
+        set summary [join [lmap {master count} $counts { format "%d %s" $count [regsub {_ASAP7_75t_} $master _] }] ", "]
+        verdict spare_count [expr {$groups > 0 && [llength $notes] == 0}] \
+            "$groups groups, [dict size $found] cells: [expr {[llength $notes] ? [join [lrange $notes 0 5] {, }] : $summary}]"
+
+        # Every spare of the list in place, with its master, fixed, and its
+        # group where the spare step put it
+        set notes {}
+        dict for {name entry} $listed {
+            lassign $entry group master
+            if {![dict exists $found $name]} { lappend notes "$name removed"; continue }
+            set inst [dict get $found $name]
+            set have [[$inst getMaster] getName]
+            if {[string match SDF* $master] ? ![string match SDF* $have] : $have ne $master} {
+                lappend notes "$name is $have, was $master"
+            }
+            if {[$inst getPlacementStatus] ni {FIRM LOCKED}} { lappend notes "$name [$inst getPlacementStatus]" }
+        }
+        dict for {name inst} $found {
+            if {![dict exists $listed $name]} { lappend notes "$name not in the list" }
+        }
+        dict for {group centre} $centres {
+            if {![dict exists $boxes $group]} continue
+            lassign [dict get $boxes $group] x0 y0 x1 y1
+            lassign $centre x y
+            if {abs([um [expr {($x0 + $x1) / 2.0}]] - $x) > 0.01 || abs([um [expr {($y0 + $y1) / 2.0}]] - $y) > 0.01} {
+                lappend notes [format "group %d moved to %.2f %.2f um" $group [um [expr {($x0 + $x1) / 2.0}]] [um [expr {($y0 + $y1) / 2.0}]]]
+            }
+        }
+        verdict spare_kept [expr {[dict size $listed] > 0 && [llength $notes] == 0}] \
+            "[dict size $listed] listed in [file tail $list_file]: [expr {[llength $notes] ? [join [lrange $notes 0 5] {, }] : {every one in place with its master, fixed}}]"
+
+        # Every fourth site of every row, clear of the hard blockages, against
+        # the nearest group centre (Manhattan)
+        set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+        set hard {}
+        foreach blockage [$block getBlockages] {
+            if {![$blockage isSoft]} { lappend hard [$blockage getBBox] }
+        }
+        set centre_list {}
+        dict for {group box} $boxes {
+            lassign $box x0 y0 x1 y1
+            lappend centre_list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]
+        }
+        set worst 0.0
+        set where {0 0}
+        foreach row [$block getRows] {
+            set box [$row getBBox]
+            set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+            set spans [list [list [$box xMin] [$box xMax]]]
+            foreach b $hard {
+                if {[$b yMax] <= [$box yMin] || [$b yMin] >= [$box yMax]} continue
+                set kept {}
+                foreach span $spans {
+                    lassign $span x0 x1
+                    if {[$b xMax] <= $x0 || [$b xMin] >= $x1} { lappend kept $span; continue }
+                    if {[$b xMin] > $x0} { lappend kept [list $x0 [$b xMin]] }
+                    if {[$b xMax] < $x1} { lappend kept [list [$b xMax] $x1] }
+                }
+                set spans $kept
+            }
+            foreach span $spans {
+                lassign $span x0 x1
+                for {set x $x0} {$x <= $x1} {incr x [expr {4 * [[$row getSite] getWidth]}]} {
+                    set best inf
+                    foreach {cx cy} $centre_list {
+                        set best [expr {min($best, abs($x - $cx) + abs($y - $cy))}]
+                    }
+                    if {$best > $worst} { set worst $best; set where [list $x $y] }
+                }
+            }
+        }
+        verdict spare_reach [expr {[llength $centre_list] && $worst <= $spare_reach * $dbu}] \
+            [format "every row site within %.2f um of a group centre (worst at %.1f %.1f um), at most %.2f um" \
+                [um $worst] [um [lindex $where 0]] [um [lindex $where 1]] $spare_reach]
+
+        # Tie-offs: logic spares take every input from a tie cell and drive
+        # nothing; the flop takes D low, SE from scan_en and the core clock.
+        # Repair buffers scan_en about sixteen levels deep, with inverter
+        # pairs, so SE is traced further than a chain link.
+        proc spare_port_of {net} {
+            set inversions 0
+            for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+                foreach bterm [$net getBTerms] { return [list [$bterm getName] [expr {$inversions % 2}]] }
+                set driver [driver_of $net]
+                if {$driver eq "NULL" || ![regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName] -> kind]} break
+                if {$kind eq "INV"} { incr inversions }
+                set net [[[$driver getInst] findITerm A] getNet]
+            }
+            return {}
+        }
+        # A metal-only ECO joins spares on purpose: those it names in
+        # CHECK_SPARES_USED are left out here, and spare_kept still holds
+        # them to their masters and places.
+        set used {}
+        if {[info exists ::env(CHECK_SPARES_USED)]} {
+            set channel [open $::env(CHECK_SPARES_USED)]
+            while {[gets $channel line] >= 0} {
+                if {[llength $line]} { dict set used [lindex $line 0] 1 }
+            }
+            close $channel
+            if {![dict size $used]} { error "no spares read from $::env(CHECK_SPARES_USED)" }
+            dict for {name -} $used {
+                if {![dict exists $found $name]} { error "used spare $name is not in the layout" }
+            }
+        }
+        set notes {}
+        dict for {name inst} $found {
+            set master [[$inst getMaster] getName]
+            if {[string match TIE* $master] || [dict exists $used $name]} continue
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                set pin [[$iterm getMTerm] getName]
+                if {[$iterm isOutputSignal]} {
+                    if {[string match SDF* $master]} continue
+                    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+                        lappend notes "$name/$pin drives [$net getName]"
+                    }
+                    continue
+                }
+                if {![$iterm isInputSignal]} continue
+                set driver [driver_of $net]
+                set tie [expr {$driver eq "NULL" ? "" : [[[$driver getInst] getMaster] getName]}]
+                if {[string match SDF* $master]} {
+                    switch $pin {
+                        D   { set ok [string match TIELO* $tie] }
+                        SE  { set ok [expr {[spare_port_of $net] eq [list $spare_scan_enable 0]}] }
+                        CLK { set ok [expr {[clock_port $inst] eq $spare_clock}] }
+                        default { set ok 1 }
+                    }
+                } else {
+                    set ok [string match TIE* $tie]
+                }
+                if {!$ok} { lappend notes "$name/$pin on [expr {$net eq {NULL} ? {no net} : [$net getName]}]" }
+            }
+        }
+        set unused [expr {[dict size $used] ? ", [dict size $used] joined by the ECO left out" : ""}]
+        verdict spare_ties [expr {[dict size $found] > 0 && [llength $notes] == 0}] \
+            [expr {[llength $notes] ? "[llength $notes] pins: [join [lrange $notes 0 5] {, }]" : "logic inputs on tie cells, outputs open, flops on $spare_clock, $spare_scan_enable and a tie-low D$unused"}]
+    }
+
+    # ==========================================================================
     # Constraints
     # ==========================================================================
     # A grade's constraints source the shared ones, so each file is read with

@@ -26,6 +26,7 @@ set kinds {
     {slew     any     "slew and load repair"     {^(load_slew|wire)[0-9]+$}                             {^(BUF|INV|CKINV|HB)}}
     {port     later   "port buffers"             {_port[0-9]*$}                                    {^(BUF|HB)}}
     {clock    later   "clock tree"               {^(clkbuf_|clkload|(clk|axi_clk)_root[0-9]*$|memory_clock_feed_[0-9]+_buffer$|.*_u_macro_clock_buffer$)} {^(BUF|INV|CKINV)}}
+    {spares   any     "spare cells"              {^spare_[0-9]+_}                                  {.}}
     {ties     any     "tie cells"                {.}                                               {^TIE(LO|HI)x}}
     {setup    later   "setup repair"             {^(rebuffer|remap|split|clone)[0-9]+$}            {.}}
     {hold     later   "hold delay cells"         {^hold[0-9]+$}                                    {^(HB|BUF)}}

@@ -16,6 +16,7 @@ set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 
 global_placement {*}$place_timing -keep_resize_below_overflow $place_keep_resize -density $place_density -random_seed $place_seed
+if {[llength [info procs insert_spares]]} { insert_spares }
 
 # ============================================================================
 # Scan chains
