@@ -38,9 +38,11 @@ is *refused* when the guard is high in that cycle. The guard is high in every
 cycle in which a timer is held, but for the cycle in which its arm is taken,
 which is never such an ``op_valid`` cycle (below), and it stays high for one
 cycle after the last timer leaves. A refused write loads neither ``now`` nor
-``P``, changes no counter or other register, and is answered with SLVERR. The
-refusal does not depend on WSTRB, because every write to ``NOW`` loads ``P``,
-even one with WSTRB 0.
+``P``, changes no counter or other register, and is answered with SLVERR. A
+taken write loads ``now`` and ``P`` with the same value: ``now`` with the
+written bytes in place of its own, as WSTRB selects them, so a write with
+WSTRB 0 loads ``P`` with ``now``. The refusal therefore does not depend on
+WSTRB.
 
 No command is taken in the ``op_valid`` cycle of a write to ``NOW``, taken or
 refused: ``cmd_ready`` is low in that cycle. A command offered then is taken
@@ -91,8 +93,10 @@ held in ``t - 1``, a holder was high then and ``now_guard_held`` is high in
 which only an arm taken at the port in ``t - 1`` does, and ``in_valid`` is
 high in ``t``.
 
-* *Port to ingress.* A command taken at the edge that ends cycle ``c`` is in
-  ``out_valid`` from ``c + 1``. Cycle ``c`` itself needs no cover, because
+* *Port to ingress.* The design has no park buffer (design plan, command
+  ingress): a re-arm of a node that the mover holds pauses the mover and
+  waits in stage X, with ``x_valid`` high. A command taken at the edge that
+  ends cycle ``c`` is in ``out_valid`` from ``c + 1``. Cycle ``c`` itself needs no cover, because
   ``c`` is never the ``op_valid`` cycle of a write to ``NOW``.
 * *Ingress to stage A, A to B, B to C, C to X.* Each stage is loaded at the
   edge at which the stage before it gives up its command.
@@ -132,9 +136,10 @@ The signals ``walker_busy``, ``cascade_busy`` and ``exp_idle`` are read
 together as the D-side net of the ``MOVER_BUSY`` sample (``status[0]``),
 which is ``core_rst_n && mover_busy`` of the same cycle. The RTL samples the
 mover's part in the same form, so that the sample equals the netlist's in
-reset as well. ``now_guard_held`` has no reset: the holders are cleared in
-the first cycle of a core reset, and the sample follows one edge later,
-long before the reset ends.
+reset as well. ``now_guard_held`` has no reset. The holders that are
+registers clear at the first edge of a core reset, ``next_valid`` two edges
+after the maps, and the sample one edge after the holders, all within the
+8 cycles of the shortest reset.
 
 1.2 Same-cycle outcomes
 -----------------------
@@ -167,10 +172,11 @@ Last expiry of a waiting timer                   refused until the second
                                                  cycle after its drain is
                                                  staged
 WSTRB partial or 0                               same as a full write
-First cycle after the core reset ends            nothing held, and a
-                                                 transfer taken during the
-                                                 reset ends with SLVERR as
-                                                 before
+First cycle after the core reset ends            taken, unless a command was
+                                                 taken since the reset ended
+                                                 (``in_valid``). A transfer
+                                                 that met the reset ends with
+                                                 SLVERR as before
 First cycle after the AXI reset ends             the guard is core state and
                                                  is not touched by the AXI
                                                  reset
@@ -180,8 +186,11 @@ Tick within 8 cycles of the write                unchanged: firmware must
 
 The walker's detach stays held off in the ``op_valid`` cycle of every write
 to ``NOW``, taken or refused, as in 1.3, because the detach path has 133 ps of
-setup slack and cannot take the guard. A refused write can therefore delay
-one detach by one cycle.
+setup slack and cannot take the guard. Detaches are issued in the walker's
+cycles of the hop slot only (design plan, expiry walker), so a write decided
+in such a cycle delays the next detach by two cycles. That stays inside the
+rule that no tick falls within 8 cycles of a write to ``NOW``; a write that
+breaks the rule can make the first event of a tick two cycles late.
 
 1.3 No status bit
 -----------------
@@ -272,23 +281,26 @@ metal-only ECO cannot synthesize. Its trees take two-input gates only.
 Cell                  Count  Use
 ====================  =====  =====================================================
 ``NAND2x1``           25     trees, guard, port hold
-``NOR2x1``            13     trees, accept
+``NOR2x1``            15     trees, accept, port hold
 ``INVx1``             8      odd leaves, polarity, port hold
-``AOI21x1``           1      ``cmd_ready``
 ``OAI21x1``           1      ``resp_error``
 ``BUFx4``             1      route of the east tree
 ``SDFHx1``            1      ``now_guard_held``
-Total                 50
+Total                 51
 ====================  =====  =====================================================
 
 The ECO stage joins further spare buffers where a net of the patch spans more
-than the buffer span of the 1.4 settings, so that no x1 spare or tapped
-register drives a long wire. The run record gives the cells used by kind.
+than the buffer span of the 1.4 settings (30 um for an x1 driver), so that no
+x1 spare or tapped register drives a long wire: 16 in trial m5, for 67 spares
+in all from 21 groups. The run record gives the cells used by kind and
+region.
 
 From the sample to the select of the load of ``now`` and ``P`` the guard
-takes three cells (``u_guard``, ``u_accept``, ``u_keep``), and from
-``in_valid`` as many. ``resp_error`` takes two cells after the guard, and the
-port hold two after the strobe's D-side nets.
+takes three cells (``u_guard``, ``u_accept``, ``u_keep``) and a spare
+buffer on the guard's net, and from ``in_valid`` one more buffer.
+``resp_error`` takes two cells after the guard, and the port hold three
+after the strobe's D-side nets, formed beside the request registers, and two
+after the cut of ``cmd_ready``.
 
 3.3 Timing
 ----------
@@ -301,7 +313,12 @@ slew limit. An estimate on the 1.3 layout, with no wire resistance, had
 left 36 ps. The sampled guard gives the tree a whole cycle, and its paths
 into the flop had over 160 ps of slack in trial m2. The port hold is then the
 closest path, from ``cmd_valid`` through the cut of ``cmd_ready`` (36.6 ps at
-SS in trial m2, against 130 ps in 1.3).
+SS in trial m2, against 130 ps in 1.3). Trial m5, with the spare buffers
+and the port hold formed beside the request registers, left 60.7 ps on the
+worst path through the patch at SS, from ``in_valid`` through the guard to
+the load of ``now`` and ``P``, and no slew above 100 ps. Every figure of
+these trials is the flow's extraction; the sign-off's figures are in the
+run record.
 
 A guard that also reads ``cmd_valid`` misses setup by 167 ps at the clock
 gate of ``now`` and at ``now[9]``, with two cells and no route:
@@ -321,52 +338,70 @@ held as special wiring (release 1.4 notes of the ECO stage). A tapped net
 keeps all its wiring and gains one branch. The nets routed anew are the 36
 tapped and three port-hold nets, both sides of the three cuts, the patch's
 internal nets, the tie nets of the spare groups whose inputs were joined, and
-the nets of the spare buffers; trial m2 routed 118 and its buffered run 158.
-The goal ``nets_rerouted`` allows 200.
+the nets of the spare buffers: 142 in trial m5, on M2 to M5 with their vias
+(V1 to V4). The goal ``nets_rerouted`` is 160.
 
 4. Bench
 ========
 
 The bench of 1.3 writes ``NOW`` twice while cancelled timers are still
-linked, which 1.4 refuses:
+linked, which 1.4 refuses (``write of 010 answered 10``):
 
-* ``r2`` writes 0x00FF_FFF0 before the level-3 rounding check, with 128
-  cancelled level-3 timers linked.
-* ``edges`` writes 0xFFFF_FE00 before the tick wrap, with the cancelled arms
-  of delays 0xFFFE_0000 and above linked.
+* ``r2`` wrote 0x00FF_FFF0 before the level-3 rounding check, with 128
+  cancelled level-3 timers linked. The 1.4 bench writes ``NOW`` = 0x00FF_0000
+  on the empty wheel first and arms the 128 level-3 timers to 0x01FF_0000,
+  so that the wheel runs 65,536 ticks to the rollover and every node still
+  reaches the cascade's rounding check. The run takes about 11 s in place
+  of 0.7 s.
+* ``edges`` wrote 0xFFFF_FE00 before the tick wrap, with the cancelled arms
+  of delays 0xFFFE_0000 and above linked. The 1.4 bench re-arms those
+  timers to 4 ticks, so that they expire before the write, where it used
+  to cancel them.
 
-Both runs fail there with ``write of 010 answered 10`` on the 1.4 RTL. The
-1.4 bench must bring the wheel empty before those writes, or count the
-refusal as the expected outcome, and must keep the checks that follow them.
+The sign-off's bench takes at most 12 runs, so ``+test`` takes a list, and
+``r4`` and ``r6`` share one entry, each from its own reset. The new run
+``now_guard`` covers each case of section 1.2, a refused write with a timer
+in each holder of section 1 (each confirmed as the only holder at some
+refused write in the probe build), a command of each kind at every offset
+around the decision, and sweeps, one decision edge at a time, across the
+staging of due timers, a cascade, a drain and the drops of cancelled timers.
+A refused write must leave ``now``, ``P`` and every counter as they were.
+With the RTL probes the edges at which a timer leaves the block are known,
+and the boundaries of section 1.2 are checked exactly; without them the
+bench leaves a window in which either outcome is taken and checks that the
+outcome is complete. In every run, a write to ``NOW`` decided while any
+flag of the busy vector is set must answer SLVERR and load nothing, and no
+command may be taken in a decision cycle.
 
-The directed tests of the 1.4 bench cover each case of section 1.2 and a
-refused write with a timer in each holder of section 1, and check that a
-refused write leaves ``now``, ``P`` and every counter as they were. An
-assertion in every run checks that no write to ``NOW`` is taken while any
-flag of the busy vector is set.
+5. Datasheet text
+=================
 
-5. Proposed datasheet text
-==========================
-
-Section 5 of the interface datasheet, in place of the paragraph that begins
+Section 5 of the interface datasheet, in place of the paragraph that began
 "A write to ``NOW`` loads both":
 
-    A write to ``NOW`` loads both ``now`` and ``P`` with the written value,
-    whatever its WSTRB. It is meant for start-up, to align the block with
-    the chip time base, and must be made with no tick within 8 cycles. The
-    block takes it only while it holds no timer: a timer is held from the
-    cycle in which its arm is taken until the cycle after its event is
-    staged or, if it was cancelled, after the mover drops it at its due
-    tick, and a cancel or illegal command is held while it is in progress.
-    A write made while a timer is held changes nothing and ends with SLVERR.
-    No command is taken in the cycle in which a write to ``NOW`` takes
-    effect or is refused.
+    A write to ``NOW`` loads both ``now`` and ``P`` with the value of ``now`` in
+    which the bytes that WSTRB selects are replaced by the written ones, so a
+    write with WSTRB 0 loads ``P`` with ``now``. It is meant for start-up, to
+    align the block with the chip time base, and must be made with no tick
+    within 8 cycles. It is decided in one ``clk`` cycle between its AXI
+    handshake and ``axi_bvalid``, and no command is taken in that cycle. From
+    release 1.4 the block takes the write only while it holds no timer, and
+    otherwise ignores it and answers SLVERR. A timer is held from the cycle in
+    which its arm is taken until the cycle after its event is staged (section
+    4.1), or, if it was cancelled, after the mover drops it at its due tick
+    ``E'`` (section 3.3), which can come up to 2^32 ticks after the arm; a core
+    reset empties the wheel at once. A cancel, an illegal opcode and an arm that
+    is refused are held only while they pass the command path. Staging falls
+    between the synchronized tick at which ``now`` reaches ``E'`` and the cycle
+    in which the event leaves the block, so a write decided in that span may be
+    taken or refused. Releases 1.0 to 1.3 take every write, and there firmware
+    must write ``NOW`` only while no timer is armed.
 
 Section 4.1, in place of its sentence on the rule's assumption:
 
-    The rule assumes that ``now`` only counts ticks while a timer waits,
-    which the block ensures by refusing a write to ``NOW`` while it holds a
-    timer (section 5).
+    The rule assumes that ``now`` only counts ticks while a timer waits. From
+    release 1.4 the block ensures it by refusing a write to ``NOW`` while it
+    holds a timer (section 5); in releases 1.1 to 1.3 firmware must ensure it.
 
-Section 3.1 adds to the cycles in which ``cmd_ready`` is low: "and in the
-cycle in which a write to ``NOW`` takes effect or is refused".
+Section 3.1 adds to the cycles in which ``cmd_ready`` is low the cycle in
+which a write to ``NOW`` is decided.

@@ -544,3 +544,123 @@ raised, with the outcome in the plan and in the 1.3 layout.
      - Fixed: the plan's figures are corrected, and the interface datasheet
        gives the clocks and the tick of both grades.
      - none needed
+
+8. Review of the release 1.4 plans
+==================================
+
+The release 1.4 change plan and spare cell plan were reviewed apart from
+their writing, from the requirements, the design plan and specification,
+the interface datasheet and the two plans alone. The cases were worked
+cycle by cycle from the plans' own figures. The table gives each finding as
+it was raised, with the outcome in the plans, the datasheet and the 1.4
+layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Outcome
+     - Cover
+   * - N1
+     - The proposed datasheet text gave no cycle for the decision of a
+       write relative to its AXI handshake and no window in which the
+       outcome is free, so a bench that sees only the ports could not
+       predict a write made near the staging of the last event, which can
+       come long before the event leaves a queue without credits. A refused
+       arm was held for ever by the text.
+     - medium
+     - Fixed in the datasheet (section 5): the write is decided in one
+       ``clk`` cycle between its handshake and ``axi_bvalid``; a write
+       decided between the tick at which ``now`` reaches ``E'`` and the
+       cycle in which the event leaves may be taken or refused; a refused
+       arm, a cancel and an illegal opcode are held only while they pass the
+       command path. The datasheet gives no bound in cycles for that
+       passage, and the bench reads the boundary through its probes.
+     - the 1.4 bench's directed run ``now_guard``
+   * - N2
+     - The proposed text loaded ``now`` and ``P`` with the written value
+       whatever the WSTRB, against section 5's rule that WSTRB is honoured
+       on every writable byte and the RTL, which merges the written bytes
+       into ``now``.
+     - medium
+     - Fixed in the datasheet and the change plan: both take the value of
+       ``now`` with the selected bytes replaced, so a write with WSTRB 0
+       loads ``P`` with ``now``.
+     - the 1.4 bench's partial and zero WSTRB writes, with ``NOW`` and
+       ``POSITION`` read back
+   * - N3
+     - Firmware that keeps the 1.3 rule (no timer armed) can be refused for
+       up to 2^32 ticks, about 72 minutes: a cancelled timer stays linked
+       until its due tick and holds the wheel.
+     - medium
+     - Kept by design, since the change cannot drop a cancelled node before
+       the mover reaches it. The datasheet (section 5) states the bound and
+       that a core reset empties the wheel; the release notes list it.
+     - the 1.4 bench's refused write with a cancelled linked timer
+   * - N4
+     - Counting the two refused writes of the 1.3 bench (``r2`` and
+       ``edges``) as the expected outcome would leave ``now`` near zero, so
+       the checks after them (the level-3 rounding and the tick wrap) could
+       no longer be reached.
+     - medium
+     - Fixed in the change plan (section 4): the 1.4 bench writes ``NOW`` on
+       the empty wheel before ``r2`` arms its level-3 timers, and re-arms the
+       long timers of ``edges`` to expire before its write, so both keep
+       the checks that follow.
+     - ``r2`` and ``edges`` pass on the 1.4 RTL with ``NOW`` read back
+   * - N5
+     - The architecture plan gives the ingress a park buffer for re-arms
+       that wait on the mover, which the list of holders lacked: a parked
+       re-arm of the last timer would let a write through and be placed
+       against the new ``P``.
+     - low
+     - No fault in the design: the design plan has no park buffer, and a
+       re-arm of a node that the mover holds waits in stage X with
+       ``x_valid`` high, which is a holder. The change plan says so.
+     - the bench's assertion that no write to ``NOW`` is taken while any
+       busy flag is set
+   * - N6
+     - The spare plan counted 50 cells for 51, and its claims that two or
+       five groups hold the change did not add up against its own mix.
+     - medium
+     - Fixed in both plans: 51 cells (25 NAND2, 15 NOR2, 8 INV, one OAI21,
+       one BUFx4, one flop) and 16 spare buffers from the ECO stage, 67
+       spares from 21 groups; the capacity near a cluster of taps is shown
+       by the mapping itself.
+     - the run record's spares used and left by kind and region
+   * - N7
+     - The only new path that the sample does not cut, from ``in_valid``
+       through the guard to the load of ``now`` and ``P``, had no figure,
+       and the hold of the new flop and of ``resp_error`` had no argument.
+     - medium
+     - Fixed in the change plan (section 3.3) with the trial's figures, and
+       judged on the sign-off's extraction: setup at SS and hold at FF of
+       the new paths are in the run record. Every HB1 spare is left for a
+       hold fix.
+     - the 1.4 sign-off's slack and electrical checks
+   * - N8
+     - Detaches are issued in the walker's cycles alone, so a write decided
+       in such a cycle delays the next detach by two cycles, not one.
+     - low
+     - Fixed in the change plan (section 1.2): the delay is two cycles and
+       stays inside the rule that no tick falls within 8 cycles of a write.
+     - none needed
+   * - N9
+     - The spare plan put the base's extra 0.54 points of utilization down
+       to the spread of the repair, while a run with flop-less groups gave
+       57.55% and half the hold cells.
+     - low
+     - Fixed in the spare plan (section 7): the cause is left open, with the
+       figures of both runs; the base meets the 59% limit with 0.69 points
+       to spare.
+     - own floorplan check (placed utilization) on the base and on 1.4
+   * - N10
+     - The reset rows of the same-cycle table said "taken during the reset"
+       and "nothing held", and that every holder clears in the first cycle
+       of a reset, which ``next_valid`` does not.
+     - low
+     - Fixed in the change plan's wording.
+     - the bench's resets run and the reset X check

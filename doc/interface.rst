@@ -77,8 +77,9 @@ burst. Both are readable (``NOW``, ``POSITION``).
 -------------
 
 A command is taken at the edge at which ``cmd_valid`` and ``cmd_ready`` are both
-high. ``cmd_ready`` is low while the core is in reset and for the first cycle
-after it ends. Commands take effect in the order in which they were taken, and
+high. ``cmd_ready`` is low while the core is in reset, for the first cycle
+after it ends and, from release 1.4, in the cycle in which a write to
+``NOW`` is decided (section 5). Commands take effect in the order in which they were taken, and
 every command is taken within a bounded time, whatever the state of the
 scheduler port.
 
@@ -209,8 +210,9 @@ So:
 * a timer that did not wait, and a waiting timer of a list that has held
   timers for fewer than 1,024 ticks, read the exact figure.
 
-The rule assumes that ``now`` only counts ticks while a timer waits, which
-holds because ``NOW`` is written only with no timer armed (section 5).
+The rule assumes that ``now`` only counts ticks while a timer waits. From
+release 1.4 the block ensures it by refusing a write to ``NOW`` while it
+holds a timer (section 5); in releases 1.1 to 1.3 firmware must ensure it.
 
 Release 1.0 keeps only the low twelve bits of ``E'`` and has no age: its
 ``late`` of a waiting timer is ``min(255, (now - E') mod 4096)``, so a wait of
@@ -273,12 +275,23 @@ Unused bits read 0. Any other offset reads 0 with SLVERR, and a write there is
 ignored with SLVERR. A write to a read-only register is ignored with OKAY.
 WSTRB is honoured on every writable byte.
 
-A write to ``NOW`` loads both ``now`` and ``P`` with the written value. It is
-meant for start-up, to align the block with the chip time base, and must be
-made while no timer is armed and no tick is within 8 cycles. Timers armed
-at the time of the write expire when ``P`` next passes their stored slots. A
-write that changes bit 10 of ``now`` counts as a step of the waiting lists'
-age (section 4.1); with no timer armed, no list holds a timer then.
+A write to ``NOW`` loads both ``now`` and ``P`` with the value of ``now`` in
+which the bytes that WSTRB selects are replaced by the written ones, so a
+write with WSTRB 0 loads ``P`` with ``now``. It is meant for start-up, to
+align the block with the chip time base, and must be made with no tick
+within 8 cycles. It is decided in one ``clk`` cycle between its AXI
+handshake and ``axi_bvalid``, and no command is taken in that cycle. From
+release 1.4 the block takes the write only while it holds no timer, and
+otherwise ignores it and answers SLVERR. A timer is held from the cycle in
+which its arm is taken until the cycle after its event is staged (section
+4.1), or, if it was cancelled, after the mover drops it at its due tick
+``E'`` (section 3.3), which can come up to 2^32 ticks after the arm; a core
+reset empties the wheel at once. A cancel, an illegal opcode and an arm that
+is refused are held only while they pass the command path. Staging falls
+between the synchronized tick at which ``now`` reaches ``E'`` and the cycle
+in which the event leaves the block, so a write decided in that span may be
+taken or refused. Releases 1.0 to 1.3 take every write, and there firmware
+must write ``NOW`` only while no timer is armed.
 
 ``MOVER_BUSY`` is high while the mover holds a detached list or a move in
 flight. ``LAGGING`` is high while ``P`` differs from ``now``. ``NEXT_DUE``\ *k*

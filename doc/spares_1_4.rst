@@ -120,12 +120,12 @@ SDFH     33      4.3%
 2.2 The 1.4 change
 ------------------
 
-The 1.4 change (release 1.4 change plan, section 3.2) maps to 50 spare
+The 1.4 change (release 1.4 change plan, section 3.2) maps to 51 spare
 cells: 25 NAND2, 15 NOR2, 8 inverters, one OAI21 and one BUFx4 for its OR
 trees and its control, and one spare flop for the sample of the holders.
 The ECO stage adds spare buffers on the nets that span more than a spare's
-drive. The trees need two-input gates in about equal numbers of NAND2 and
-NOR2 on the path from their taps, which the NOR2 share below serves.
+drive (16 in the run of the change plan). Its trees take NAND2 and NOR2 in
+the ratio 5 to 3, close to the 2 to 1 of a group.
 
 2.3 Group contents
 ------------------
@@ -225,9 +225,12 @@ the 18.0 um of the plan.
 Within twice the reach (36 um) of a site, a change can take cells of
 several groups, with one group's BUFx4 driving the longer nets. Every site
 has at least 2 groups within 36 um, and half of the sites have 5 or more.
-Two groups build up to 10 NAND2, 6 NOR2 and 10 inverters (section 2.3),
-which holds the 1.4 guard of section 2.2 unless it needs more than 6 NOR2
-or more than 10 inverters. Five groups hold every form of it twice.
+Two groups build up to 10 NAND2, 6 NOR2 and 10 inverters (section 2.3). A
+change larger than that takes cells of more groups around its taps, and
+what a cluster of taps can draw on is shown only by the mapping of that
+change: the 1.4 change, whose sixteen waiting-list taps stand within 5 um of
+each other, took cells of 21 groups (its run record gives them by region),
+and no kind ran short in any of them.
 
 4. Count, area, leakage and utilization
 =======================================
@@ -419,9 +422,12 @@ Base, seed 1, groups without flop   +22.6 ps  1,099       88,766  57.55%
 
 With seed 2 the base's cell area less the spares is 12,535 um2, that of
 1.3 within 4 um2, and its utilization is that of 1.3 plus the spares' 0.32
-points. The extra 0.54 points of the base are therefore the spread of the
-repair after placement, not a cost of the groups. The base keeps the
-placement seed of 1.3, and meets the 59% limit with 0.69 points to spare.
+points. With seed 1, groups without the flop give 57.55% and 1,099 hold
+cells, so the flops in the chains may account for part of the extra 0.54
+points, through the hold cells of the scan links. One run of each setting
+cannot tell the spread of the repair from that cost, and the cause is left
+open. The base keeps the placement seed of 1.3, and meets the 59% limit with
+0.69 points to spare.
 
 8. The layouts of 1.2 and 1.3
 =============================
