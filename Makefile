@@ -171,18 +171,21 @@ clean-flow:
 # run side by side at CI_THREADS threads each, so that CI ends within about
 # 20 minutes on an idle machine:
 #   RTL and bench   the sign-off's design, bench, coverage and mutant checks
-#                   for 1.0 and the ECO, the bench with its RTL probes, the
-#                   reset X check and the failure cases of these checks
+#                   for 1.0, the 1.1 ECO and 1.4, the benches with their RTL
+#                   probes, the reset X check and the failure cases of these
+#                   checks, the 1.4 bench's new run failing on the 1.1 RTL
 #   1.0 layout      the flow through placement with its log scan, floorplan
 #                   check and early sign-off, the equivalence of the placed
 #                   netlist with the RTL, the scan shift and the failure cases
 #                   of the floorplan and scan checks
-#   1.3 layout      the 1.3 flow through placement with the same checks
-# The 1.2 flow runs the stages that 1.3 runs, with settings of its own, and
-# is placed in make signoff only.
+#   1.4 base        the 1.4 base flow, spares included, through placement
+#                   with the same checks and the failure cases of the
+#                   floorplan check's spare items
+# 1.2 and 1.3 run the stages that the 1.4 base runs, with settings of their
+# own and no spares, and are placed in make signoff only.
 -include checks/checks.mk
 
-.PHONY: ci ci-bench ci-lane-rtl ci-lane-1-0 ci-lane-1-3
+.PHONY: ci ci-bench ci-lane-rtl ci-lane-1-0 ci-lane-1-4
 
 CI_THREADS ?= 4
 
@@ -190,18 +193,19 @@ ci-bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants
 
 ci-lane-rtl:
-	$(MAKE) -j1 ci-bench ci-eco test-eco-bench test-eco-defer probe-bench test-probe-bench xprop test-xprop
+	$(MAKE) -j1 ci-bench ci-eco test-eco-bench test-eco-defer probe-bench test-probe-bench xprop test-xprop \
+	    ci-g900m g900m-bench test-g900m-bench
 
 ci-lane-1-0:
 	$(MAKE) -j1 ci-flow equiv scan-shift test-scan-shift test-checks
 
-ci-lane-1-3:
-	$(MAKE) -j1 ci-g900
+ci-lane-1-4:
+	$(MAKE) -j1 ci-g900s g900s-test-checks
 
 # The patched sources are made once, ahead of the lanes that read them
 ci:
-	$(MAKE) eco-src
-	$(MAKE) -j3 --output-sync=recurse THREADS=$(CI_THREADS) ci-lane-rtl ci-lane-1-0 ci-lane-1-3
+	$(MAKE) eco-src g900m-src
+	$(MAKE) -j3 --output-sync=recurse THREADS=$(CI_THREADS) ci-lane-rtl ci-lane-1-0 ci-lane-1-4
 
 # ============================================================================
 # Back end
@@ -481,6 +485,8 @@ signoff:
 	$(MAKE) test-eco-lef eco-signoff || status=1; \
 	$(MAKE) r12-signoff || status=1; \
 	$(MAKE) g900-signoff || status=1; \
+	$(MAKE) g900s-signoff || status=1; \
+	$(MAKE) g900m-signoff || status=1; \
 	exit $$status
 
 FLOORPLAN_DEF ?= $(FLOW_DIR)/pdn.def
@@ -506,4 +512,5 @@ include flow/g900/g900.mk
 # ============================================================================
 # Release 1.4
 # ============================================================================
--include flow/g900s/g900s.mk
+include flow/g900s/g900s.mk
+include flow/g900m/g900m.mk

@@ -18,7 +18,7 @@ G900S_MAKE = FLOW_RELEASE_SETTINGS="$(G900S_SETTINGS)" \
     SYNTH_ENV="$$(cat flow/g900/synth.env)" SYNTH_INPUTS=flow/g900/synth.env \
     SCRIPT_scan=flow/r12/scan.tcl SCRIPT_place=flow/r12/place.tcl SCRIPT_cts=flow/r12/cts.tcl SCRIPT_route=flow/r12/route.tcl \
     COMMON="$(G900S_COMMON)" CHECK_SETTINGS=flow/g900s/check_settings.tcl \
-    SUMMARY_DOC=doc/timing_summary_1_4.rst
+    SUMMARY_DOC=doc/timing_summary_1_4_base.rst
 
 .PHONY: g900s-synth g900s-place g900s-cts g900s-layout g900s-checks g900s-test-checks g900s-handoff g900s-bench \
         g900s-scan-shift g900s-power-groups g900s-paths g900s-signoff ci-g900s g900s-picture g900s-timing-summary \
@@ -151,4 +151,4 @@ g900s-timing-summary:
 g900s-picture: $(G900S_FLOW)/final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(G900S_FLOW)/final.png openroad -exit -no_splash flow/picture.tcl \
 	    > $(G900S_FLOW)/picture.log 2>&1 || { tail -5 $(G900S_FLOW)/picture.log; exit 1; }
-	convert $(G900S_FLOW)/final.png -resize 480x -colors 128 doc/layout_1_4.png
+	convert $(G900S_FLOW)/final.png -resize 480x -colors 128 doc/layout_1_4_base.png
