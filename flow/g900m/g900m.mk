@@ -13,7 +13,8 @@ NOW_RTL_PATCH   := eco/now_guard.patch
 NOW_BENCH_PATCH := eco/now_guard_bench.patch
 
 .PHONY: g900m-src g900m-synth g900m-layout ci-g900m g900m-checks g900m-handoff g900m-scan-shift g900m-signoff \
-        g900m-timing-summary g900m-picture g900m-report
+        g900m-timing-summary g900m-picture g900m-report g900m-equiv \
+        g900m-cone-equiv test-g900m-cone-equiv cone-proof-case g900m-paths
 
 # ============================================================================
 # Patched sources
@@ -123,6 +124,47 @@ g900m-handoff: g900m-layout
 	$(G900M_MAKE) handoff
 	python3 flow/lef_compare.py $(HANDOFF_DIR)/$(TOP).lef $(G900M_DIR)/handoff/$(TOP).lef
 
+# Equivalence of the final netlist with the RTL of 1.4, by the project's own
+# check
+g900m-equiv: g900m-layout
+	$(G900M_MAKE) equiv EQUIV_NETLIST=$(G900M_FLOW)/final.v
+
+# The next states that the sign-off's equivalence leaves undecided (release
+# 1.4 run record, section 3): each register's cone in the final netlist is
+# proved equal to its cone in the resynthesized reference by a SAT miter of
+# the open synthesis tool. A case that turns one gate of a cone must fail.
+CONE_REGISTERS := count_pulse[10]$$_SDFF_PP0_ ctx_error_pulse$$_SDFF_PP0_
+CONE_DIR       := $(G900M_DIR)/cone_equiv
+CONE_LIBS       = $(foreach vt,RVT LVT SLVT,$(foreach family,AO INVBUF OA SIMPLE,\
+    $(firstword $(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_$(family)_$(vt)_SS_nldm_2*.lib.gz))))
+
+define cone_proof
+	@rm -rf $(1) && mkdir -p $(1)/lib
+	@for lib in $(CONE_LIBS); do zcat $$lib > $(1)/lib/$$(basename $$lib .gz); done
+	@ls $(1)/lib/*.lib > $(1)/libraries.txt
+	python3 flow/g900m/cone_equiv.py $(G900M_SYNTH)/$(TOP).v $(2) $(1) $(1)/libraries.txt $(foreach register,$(CONE_REGISTERS),'$(register)')
+	@status=0; while read index register rest; do \
+	    yosys -q -l $(1)/cone_$$index.log -s $(1)/cone_$$index.ys > /dev/null 2>&1; \
+	    if grep -q "SAT proof finished - no model found: SUCCESS" $(1)/cone_$$index.log; then \
+	        echo "cone_equiv: PASS $$register, its cones are equal"; \
+	    else echo "cone_equiv: FAIL $$register, see $(1)/cone_$$index.log"; status=1; fi; \
+	done < $(1)/cones.txt; exit $$status
+endef
+
+g900m-cone-equiv: $(G900M_FLOW)/final.v flow/g900m/cone_equiv.py
+	$(call cone_proof,$(CONE_DIR),$(G900M_FLOW)/final.v)
+
+test-g900m-cone-equiv: $(G900M_FLOW)/final.v flow/g900m/cone_equiv.py
+	@mkdir -p $(CONE_DIR)_case
+	@sed -f tests/cases/now/turned_xor.sed $(G900M_FLOW)/final.v > $(CONE_DIR)_case/final.v
+	@if cmp -s $(CONE_DIR)_case/final.v $(G900M_FLOW)/final.v; then echo "test-g900m-cone-equiv: the case changes nothing"; exit 1; fi
+	@if $(MAKE) --no-print-directory cone-proof-case > $(CONE_DIR)_case.log 2>&1; then \
+	    echo "test-g900m-cone-equiv: a turned gate passed the proof"; exit 1; fi
+	@grep "cone_equiv: FAIL" $(CONE_DIR)_case.log && echo "test-g900m-cone-equiv: the turned gate fails as expected"
+
+cone-proof-case:
+	$(call cone_proof,$(CONE_DIR)_case/run,$(CONE_DIR)_case/final.v)
+
 # Shift through every chain of the final netlist: the spare flop that the
 # change took keeps its place in its chain
 g900m-scan-shift: g900m-layout
@@ -135,6 +177,20 @@ g900m-report: $(G900M_FLOW)/final.def flow/g900m/spare_report.py flow/g900m/laye
 	    | tee $(G900M_FLOW)/spare_report.txt
 	python3 flow/g900m/layer_changes.py $(BASE_FLOW_DIR)/final.def $(G900M_FLOW)/final.def \
 	    | tee $(G900M_FLOW)/layer_changes.txt
+
+# Setup at SS and hold at FF of the paths through the used spares, on the
+# sign-off's extracted routes
+G900M_PARASITICS := build/signoff/$(TOP)-900m/parasitics
+g900m-paths: $(G900M_FLOW)/final.odb flow/g900m/new_paths.tcl
+	@test -s $(G900M_PARASITICS)/SS.spef || { echo "g900m-paths: $(G900M_PARASITICS)/SS.spef missing, run the 1.4 sign-off first"; exit 1; }
+	NEW_DB=$(G900M_FLOW)/final.odb NEW_SPEF=$(G900M_PARASITICS)/SS.spef NEW_SDC=constraints/g900/func.sdc NEW_CORNER=SS \
+	    NEW_DELAY=max NEW_SPARES=$(G900M_FLOW)/spares_used.txt $(CHECK_RUN) flow/g900m/new_paths.tcl \
+	    > $(G900M_FLOW)/new_paths_setup.txt 2>&1 || { tail -5 $(G900M_FLOW)/new_paths_setup.txt; exit 1; }
+	NEW_DB=$(G900M_FLOW)/final.odb NEW_SPEF=$(G900M_PARASITICS)/FF.spef NEW_SDC=constraints/g900/func.sdc NEW_CORNER=FF \
+	    NEW_DELAY=min NEW_SPARES=$(G900M_FLOW)/spares_used.txt $(CHECK_RUN) flow/g900m/new_paths.tcl \
+	    > $(G900M_FLOW)/new_paths_hold.txt 2>&1 || { tail -5 $(G900M_FLOW)/new_paths_hold.txt; exit 1; }
+	@sed -n '/^Endpoint/,/^$$/p' $(G900M_FLOW)/new_paths_setup.txt | head -16
+	@sed -n '/^Endpoint/,/^$$/p' $(G900M_FLOW)/new_paths_hold.txt | head -16
 
 g900m-picture: $(G900M_FLOW)/final.def flow/g900m/spare_picture.py
 	python3 flow/g900m/spare_picture.py $(G900M_FLOW)/final.def $(BASE_FLOW_DIR)/spares.tsv \
@@ -159,6 +215,8 @@ g900m-signoff:
 	$(MAKE) g900m-bench || status=1; \
 	$(MAKE) g900m-scan-shift || status=1; \
 	$(MAKE) g900m-report || status=1; \
+	$(MAKE) g900m-paths || status=1; \
+	$(MAKE) g900m-cone-equiv test-g900m-cone-equiv || status=1; \
 	exit $$status
 
 # ============================================================================
