@@ -38,11 +38,13 @@ ROWS = [
     ("  tie cells", "ties"),
     ("  scan additions", "scan"),
     ("  release 1.1 ECO", "late_eco"),
+    ("  spare cells, flops aside", "spares"),
     ("memories", "memories"),
 ]
 PARENTS = {"clock network": ["clock", "gate"],
            "registers": ["register"],
-           "combinational logic": ["logic", "placing", "hold", "setup", "slew", "port", "ties", "scan", "late_eco"]}
+           "combinational logic": ["logic", "placing", "hold", "setup", "slew", "port", "ties", "scan", "late_eco",
+                                   "spares"]}
 
 
 def sizes(lefs):
