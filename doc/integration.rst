@@ -460,3 +460,55 @@ is 2.4 ps tighter than in 1.2 at FF, and the ports keep the 6 ps of port
 hold margin of 1.0. A tick of the wheel is 900 ``clk`` cycles at this grade
 (*Denebola-TW interface datasheet*, section 2), and the bench goals hold in
 cycles as at 800 MHz.
+
+12. Release 1.4
+===============
+
+Release 1.4 is the 900 MHz grade with the rule on writes to ``NOW``
+enforced by the block, as a metal-only ECO on the 1.4 base (runs x2 and x3,
+not yet signed off by a whole run). ``make g900s-handoff`` writes the base's
+views to ``build/g900s/handoff`` and ``make g900m-handoff`` those of 1.4 to
+``build/g900m/handoff``, read back as in section 7, each with its abstract
+equal to that of 1.0 in outline, notch, pins and straps. The clock tree of
+1.4 is that of the base, frozen by the ECO, so a top balances against the
+views of either. The table gives what differs for a top from 1.3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.3 (s22)
+     - 1.4 base (x2) and 1.4 (x3)
+   * - Writes to ``NOW``
+     - taken at any time; firmware writes only with no timer armed
+     - 1.4 refuses a write while a timer is held, with SLVERR (interface
+       datasheet, section 5); the base takes every write, as 1.3
+   * - ``cmd_ready``
+     - low in reset and in the cycle after
+     - 1.4 also low in the cycle in which a write to ``NOW`` is decided
+   * - Worst setup and hold slack inside the block, sign-off
+     - +52.0 ps, +11.3 ps
+     - +50.6 ps, +14.0 ps (base); +51.1 ps, +14.0 ps (1.4)
+   * - ``clk`` latency at SS, earliest to latest, derated
+     - 290.9 to 383.6 ps
+     - 290.0 to 383.6 ps
+   * - ``axi_clk`` latency at SS, earliest to latest, derated
+     - 187.5 to 229.7 ps
+     - 193.3 to 241.7 ps
+   * - Scan chains 0 to 6 (``clk``)
+     - 1,963 flops each
+     - 1,975 or 1,976 flops each, spare flops included
+   * - Power, sustained mix
+     - 50.6 mW
+     - 51.5 mW
+   * - Static IR drop, VDD and VSS
+     - 1.26%, 1.16%
+     - 1.68%, 1.24%
+
+The 89 spare flops sit in the core chains, so test patterns are generated
+from the netlist of the layout that is taped out; the flop that 1.4 joined
+stays in its chain. Firmware that writes ``NOW`` at start-up with no timer
+armed sees no change. Firmware that retries a refused write must allow for
+a cancelled timer, which holds the wheel until its due tick, and can clear
+the wheel with a core reset. A later metal-only fix of the taped-out base
+takes the spares that 1.4 left (1,357 of 1,424 logic and flop spares).

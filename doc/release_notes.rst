@@ -6,10 +6,10 @@
 Denebola-TW release notes
 =========================
 
-``timer_wheel`` is built from one repository in four releases, all on the
+``timer_wheel`` is built from one repository in five releases, all on the
 outline, pins and supply straps of release 1.0. Releases 1.0 to 1.2 are
-timed at 800 MHz (``clk`` 1.25 ns, ``axi_clk`` 2.5 ns) and release 1.3 at
-900 MHz (``clk`` 1.111 ns, ``axi_clk`` 2.222 ns). The targets of every
+timed at 800 MHz (``clk`` 1.25 ns, ``axi_clk`` 2.5 ns) and releases 1.3 and
+1.4 at 900 MHz (``clk`` 1.111 ns, ``axi_clk`` 2.222 ns). The targets of every
 release and the sign-off's figures against them stand in the README
 (*Denebola-TW timer wheel slice*, section Targets). The table lists the
 releases.
@@ -21,6 +21,8 @@ Release  Content                                     Commit         Whole run   
 1.1      ECO on the 1.0 layout, ``late`` bounded     6a0dd05        s17            s18            signed off
 1.2      1.1 function laid out anew, area and power  c459540        s20            s21            not signed off, cell area open
 1.3      1.1 function laid out anew at 900 MHz       73a6fd0        s22            s23            signed off
+1.4      1.3 with spares, and a metal-only ECO       ece3ca5        not yet run    not yet run    not signed off, whole run to come
+         that refuses writes to ``NOW``
 =======  ==========================================  =============  =============  =============  =================================
 
 1. Release 1.0
@@ -662,3 +664,201 @@ following are weak.
 * The clock latencies and the scan chain order are those of the 1.3 tree,
   so a top balances against the 1.3 views and generates its scan patterns
   from the 1.3 netlist.
+
+
+5. Release 1.4
+==============
+
+5.1 The release
+---------------
+
+Release 1.4 is the 900 MHz grade with the rule on writes to ``NOW``
+enforced by the block (*Release 1.4 change plan*), made the way a fix after
+tape-out is made. It has two layouts, each with its own sign-off
+configuration. The *1.4 base* is the 1.1 function laid out again by the 1.3
+stages and settings with 89 groups of spare cells placed and fixed after
+global placement (*Release 1.4 spare cell plan*); it is the database that a
+top would tape out. *Release 1.4* is a metal-only ECO on the base's routed
+database: 67 of its spares take the change, and only the nets that it cuts
+and joins are routed anew, on M2 to M5. The table gives what defines the
+two layouts.
+
+=========================  ==================================================  ==================================================
+Item                       1.4 base                                            1.4
+=========================  ==================================================  ==================================================
+Function                   1.1                                                 1.1 and the ``NOW`` guard (patch
+                                                                               ``eco/now_guard.patch``)
+Configuration              ``signoff/timer_wheel_900s.toml``                   ``signoff/timer_wheel_900m.toml``
+Start of ``[frozen]``      routed layout of 1.0                                routed layout of the base
+Kept                       ports, pins, pin order, outline                     base layers, clock tree, ports, pins, pin order,
+                                                                               outline; V5 to Pad
+Goals beside the grade's   none                                                0 cells added, removed, resized or moved; at most
+                                                                               160 nets rerouted
+Build                      ``make g900s-layout``, under ``build/g900s``         ``make g900m-layout``, under ``build/g900m``
+Sign-off                   ``make g900s-signoff``                              ``make g900m-signoff``
+=========================  ==================================================  ==================================================
+
+5.2 Sign-off
+------------
+
+Neither layout is signed off yet. The whole ``make signoff`` of all six
+layouts with ``--record`` and the release check of 1.4 are still to run.
+Run x2 signed off the base and run x3 release 1.4, one at a time, on the
+files of commit ece3ca5; the base rebuilt at 8 threads from commit dcb186e
+gave the same final DEF (sha256 6b0ebb11...). Run x2 passed 29 checks and
+failed only the record, which has no row for the new configuration before
+a recorded whole run. Run x3 passed 28 checks, goals 11 of 11 and frozen 16
+of 16, and failed the record and the equivalence: 2 of its 13,892 next
+states, ``count_pulse[10]`` and ``ctx_error_pulse``, stay undecided. Both
+are fed by the parity trees of the context and link words, which the 1.4
+netlist keeps from the base and the resynthesized reference builds in
+another order, and the sign-off's proof budget does not settle them
+(``patience`` does not raise it). The row stands in ``signoff/pending`` as a
+tool row, and ``make g900m-cone-equiv`` cuts both cones out of the two
+netlists and proves them equal with a SAT miter (and fails on one turned
+XOR of the tree). The table gives the figures of both runs against 1.3.
+
+==============================  ====================  ==========================  ==========================  ==========================
+Figure                          Limit or goal         1.3 (s22)                   1.4 base (x2)               1.4 (x3)
+==============================  ====================  ==========================  ==========================  ==========================
+Worst setup slack               >= 0                  +52.0 ps                    +50.6 ps                    +51.1 ps
+Worst hold slack                >= 0                  +11.3 ps                    +14.0 ps                    +14.0 ps
+Worst data transition           100 ps                93.5 ps                     88.2 ps                     93.7 ps
+Power, sustained mix            <= 53.0 mW            50.6 mW                     51.5 mW                     51.5 mW
+Static IR drop, VDD and VSS     <= 2% per rail        1.26%, 1.16%                1.68%, 1.24%                1.68%, 1.24%
+Cell area                       (figure)              12,531 um2                  12,944 um2                  12,944 um2
+Placed utilization (own)        <= 59%                57.45%                      58.31%                      58.31%
+DRC, LVS                        as a stock block      0 markers, passed           0 markers, passed           0 markers, passed
+Mutants, all and control        85%, 70%              27 of 30, 17 of 20          27 of 30, 17 of 20          27 of 30, 17 of 20
+Coverage, lines and branches    90%                   98.9%, 97.8%                98.9%, 97.8%                98.9%, 97.8%
+Bench goals                     cycles as at 800 MHz  566, 587, 519, 9            566, 587, 519, 9            566, 584, 519, 9
+==============================  ====================  ==========================  ==========================  ==========================
+
+5.3 The base
+------------
+
+The census by kind of the base (x2) against 1.3 (s22) is below, with the
+spares as a kind of their own. The base has 1,602 spare cells (151.8 um2,
+1.1 uW of leakage at TT) and about 1,670 more cells of repair, which the
+spare plan's section 7 discusses.
+
+==================================  ==========  ==========
+Kind                                1.3 (s22)   base (x2)
+==================================  ==========  ==========
+Synthesized, kept                   64,435      65,560
+Slew and load repair                7,164       7,699
+Setup repair                        13,984      14,325
+Hold delay cells                    1,191       2,025
+Clock tree                          1,206       1,094
+Port buffers                        155         157
+Spare cells                         0           1,602
+Placed cells                        89,303      92,573
+==================================  ==========  ==========
+
+Its SLVT and LVT shares are 11.9% and 13.6% of all cells (1.3: 10.6%,
+12.0%). By group, at TT on the sustained mix, the clock network takes 4.26
+mW (1.3: 3.75), the registers 4.40 mW (4.12), the synthesized logic 1.73
+mW, setup repair 1.20 mW and the spares 0.001 mW; the standard cells take
+12.90 mW in all (12.01). The 89 spare flops are sinks of the tree, which
+accounts for part of the clock network's rise. Every own check of 1.3
+passed on the base: trunk layers (469 nets), clock slew (45.8 ps worst,
+SS), the floorplan check with its spare items (count, tie-offs, none
+removed or resized, every row site within 17.68 um of a group against
+18.0), the SLVT share, the census, scan shift through eight chains (1,975
+and 1,976 flops, and 91), the four-state reset simulation, the probe bench,
+and the hand-off read-back with the LEF equal to 1.0's. The four failing
+cases of the spare items fail as they must (``make g900s-test-checks``).
+
+5.4 The ECO
+-----------
+
+The change joined 67 spares: the 51 cells of the mapped patch and 16 spare
+buffers on nets longer than a spare's drive. The table gives the spares
+used and left by kind and by part of the L (west and east of the notch's
+edge below it, north above it), from ``make g900m-report`` on the layout of
+x3.
+
+========  ==========  ==========  ==========  ==========
+Kind      West        East        North       All
+========  ==========  ==========  ==========  ==========
+NAND2     7 of 144    18 of 148   0 of 64     25 of 356
+NOR2      6 of 72     9 of 74     0 of 32     15 of 178
+INV       6 of 144    2 of 148    0 of 64     8 of 356
+BUFx4     7 of 36     10 of 37    0 of 16     17 of 89
+OAI21     1 of 36     0 of 37     0 of 16     1 of 89
+SDFH      1 of 36     0 of 37     0 of 16     1 of 89
+AOI21,    0           0           0           0 of 267
+XNOR2,
+HB1
+Total     28 of 576   39 of 592   0 of 256    67 of 1,424
+========  ==========  ==========  ==========  ==========
+
+No cell was added, removed, resized or moved, and 142 nets were routed
+anew. Every other net, fill and cell is as in the base, by a comparison of
+the whole DEFs. The masks that the fix costs are the layers below, with the
+wire that changed on each (``make g900m-report``).
+
+========  ============  ==========  ======
+Layer     Removed (um)  Added (um)  Nets
+========  ============  ==========  ======
+M2        74.2          217.9       136
+M3        6.0           240.6       115
+M4        5.1           734.3       91
+M5        0.0           515.5       55
+========  ============  ==========  ======
+
+The vias change on V1 to V4 (VIA12: 248 removed, 314 added; VIA23: 76 and
+326; VIA34: 11 and 264; VIA45: 0 and 281), and M1 with them, for the vias'
+pads at the pins. V5 and every layer above stand unchanged, as the
+sign-off's frozen check judges, so the fix costs nine masks: M1 to M5 and
+V1 to V4. The removed wire is that of the cut nets' old drivers and of the
+tie nets of the joined spares.
+
+The new paths through the used spares, on the sign-off's extraction of x3
+(``make g900m-paths``), are the following.
+
+==============================================  ===========  ==========
+Endpoint                                        Setup, SS    Hold, FF
+==============================================  ===========  ==========
+``cmd_ready`` (port hold)                       +72.3 ps     +65.6 ps
+``now`` and ``P`` loads (guard)                 +303.5 ps    +97.4 ps
+clock gate of ``now``                           +308.8 ps    (not worst)
+``resp_error``                                  (not worst)  +61.3 ps
+spare flop ``now_guard_held`` (D)               (not worst)  +78.9 ps
+scan link after the spare flop (SI)             n/a          +24.1 ps
+==============================================  ===========  ==========
+
+Every own check of 1.3 passed on the 1.4 layout (after x3): trunk layers,
+clock slew (45.8 ps), the floorplan check with the spare items and the 67
+joined spares left out of the tie-off item, the SLVT share, the census,
+scan shift through all chains, the hand-off read-back with the LEF equal
+to 1.0's, and the 1.4 bench with probes (``make g900m-bench``). The 1.4
+bench's run ``now_guard`` fails on the RTL of 1.1 as it must (``make
+test-g900m-bench``).
+
+5.5 Open and weak items
+-----------------------
+
+* The whole ``make signoff`` of all six layouts with ``--record`` and the
+  release check of 1.4 have not run; until then neither 1.4 layout is signed
+  off, and the record check of each fails.
+* The sign-off's equivalence leaves two next states of 1.4 undecided, as
+  above; the tool row and its own stand-in are listed in ``signoff/pending``.
+* A cancelled timer holds the wheel until its due tick, so firmware that
+  keeps the 1.3 rule can be refused for up to about 72 minutes; the
+  datasheet gives the bound and the core reset as the remedy.
+* A write to ``NOW`` holds ``cmd_ready`` low for one cycle and can delay the
+  next detach by two cycles, within the rule that no tick falls within 8
+  cycles of the write.
+* The datasheet gives no bound in cycles for how long a cancel, an illegal
+  opcode or a refused arm is held in the command path; the bench checks the
+  boundary through its RTL probes and leaves a window without them.
+* The 1.4 bench replaces the NOW writes of ``r2`` and ``edges`` with setups
+  that the rule takes, and runs ``r4`` and ``r6`` as one of the sign-off's 12
+  runs.
+* The base's placed utilization (58.31%) is 0.86 points above 1.3's with
+  the spares at 0.32; the rest is left open, and the VDD drop rose to 1.68%.
+* Hand-mapped patch: the ECO's cells come from ``eco/now_patch.v``, checked
+  against the rule by the sign-off's rtl check and the cone proofs, and
+  against the RTL by the sign-off's equivalence up to the two points above.
+

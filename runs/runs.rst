@@ -417,6 +417,46 @@ overflow and the router's DRC count.
      - 0
      - 89,303
      - 12,531
+   * - m1
+     - not committed
+     - 1.4 trial: guard without sample, 46 spares, on a trial base
+     - -34.0
+     - n/a
+     - +11.9
+     - 0
+     - 0
+     - 92,573
+     - 12,944
+   * - m5
+     - ece3ca5
+     - 1.4 trial: sampled guard, 67 spares, on a trial base
+     - +30.5
+     - 0.0
+     - +12.0
+     - 0
+     - 0
+     - 92,573
+     - 12,944
+   * - x2
+     - dcb186e, 1.4 base
+     - 1.4 base sign-off alone (SIGNOFF FAIL on record only)
+     - +50.6
+     - 0.0
+     - +14.0
+     - 0
+     - 0
+     - 92,573
+     - 12,944
+   * - x3
+     - ece3ca5, 1.4
+     - 1.4 sign-off alone (FAIL on equiv, tool row, and record)
+     - +51.1
+     - 0.0
+     - +14.0
+     - 0
+     - 0
+     - 92,573
+     - 12,944
 
 Runs b04 and b07 are trial builds of the back end on RTL that was still
 changing; their timing is the router's own extraction at SS. Run s01 is the
@@ -480,3 +520,8 @@ checks of the sign-off once routed (``g0_900_first_trial.rst``). Run s22 is
 the whole ``make signoff`` of all four releases, whose 1.3 layout equals
 that of g0, and run s23 the release check of the 1.3 configuration on its
 build (``s22_s23_release_1_3.rst``).
+Trials m1 to m5 ran the release 1.4 metal-only ECO on a trial build of the
+1.4 base, judged by the router on its own extraction
+(``m1_m5_eco_1_4_trials.rst``). Runs x2 and x3 are the sign-offs of the 1.4
+base and of release 1.4, each run alone and not recorded
+(``x2_x3_release_1_4.rst``).
