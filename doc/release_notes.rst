@@ -705,7 +705,8 @@ Neither layout is signed off yet. The whole ``make signoff`` of all six
 layouts with ``--record`` and the release check of 1.4 are still to run.
 Run x2 signed off the base and run x3 release 1.4, one at a time, on the
 files of commit ece3ca5; the base rebuilt at 8 threads from commit dcb186e
-gave the same final DEF (sha256 6b0ebb11...). Run x2 passed 29 checks and
+and 1.4 rebuilt on it at 4 threads from commit 3275c54, in a clean clone,
+gave the same final DEFs (sha256 6b0ebb11... and 4fb1d636...). Run x2 passed 29 checks and
 failed only the record, which has no row for the new configuration before
 a recorded whole run. Run x3 passed 28 checks, goals 11 of 11 and frozen 16
 of 16, and failed the record and the equivalence: 2 of its 13,892 next

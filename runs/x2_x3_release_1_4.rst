@@ -13,7 +13,9 @@ g900m-layout`` built from the files of commit ece3ca5 on that base. Each ran
 alone as the one whole sign-off on the machine, outside a whole ``make
 signoff``, so neither has a record row. The base rebuilt from commit dcb186e
 in a clean clone at 8 threads gave the same final DEF as the build of x2
-(sha256 6b0ebb11...), and every own check of 1.3 passed on it there.
+(sha256 6b0ebb11...), and every own check of 1.3 passed on it there. The
+1.4 layout rebuilt there from commit 3275c54 at 4 threads gave the same
+final DEF and netlist as the build of x3 (sha256 4fb1d636...).
 
 1. Verdicts
 ===========
