@@ -859,6 +859,16 @@ test-g900m-bench``).
   runs.
 * The base's placed utilization (58.31%) is 0.86 points above 1.3's with
   the spares at 0.32; the rest is left open, and the VDD drop rose to 1.68%.
+* Mutants on the changed logic: the sign-off's draw on the 1.4 RTL (``--only
+  mutants``) put 2 mutants on the new logic, both in ``links_posted``, and
+  both are caught (one by ``now_guard`` alone). Of 37 drawn by hand on every
+  term of the change, 33 are caught and 4 survive: dropping ``core_rst_n``
+  from the sample and ``axi_rst_n`` from the port hold changes nothing
+  outside a reset, in which no write is taken; holding the detach off on the
+  gated load in place of the write strobe moves one detach by one cycle in
+  the cycle of a refused write, which the bench does not time; and removing
+  the hold-off shows only with a tick within 8 cycles of a taken write,
+  which the datasheet forbids.
 * Hand-mapped patch: the ECO's cells come from ``eco/now_patch.v``, checked
   against the rule by the sign-off's rtl check and the cone proofs, and
   against the RTL by the sign-off's equivalence up to the two points above.
