@@ -384,8 +384,8 @@ Section 5 of the interface datasheet, in place of the paragraph that began
     write with WSTRB 0 loads ``P`` with ``now``. It is meant for start-up, to
     align the block with the chip time base, and must be made with no tick
     within 8 cycles. It is decided in one ``clk`` cycle between its AXI
-    handshake and ``axi_bvalid``, and no command is taken in that cycle. From
-    release 1.4 the block takes the write only while it holds no timer, and
+    handshake and ``axi_bvalid``. From release 1.4 no command is taken in that
+    cycle, and the block takes the write only while it holds no timer and
     otherwise ignores it and answers SLVERR. A timer is held from the cycle in
     which its arm is taken until the cycle after its event is staged (section
     4.1), or, if it was cancelled, after the mover drops it at its due tick
