@@ -856,7 +856,10 @@ test-g900m-bench``).
   boundary through its RTL probes and leaves a window without them.
 * The 1.4 bench replaces the NOW writes of ``r2`` and ``edges`` with setups
   that the rule takes, and runs ``r4`` and ``r6`` as one of the sign-off's 12
-  runs.
+  runs. ``r2``'s level-3 cascade needs 65,568 ticks, which timed out at gate
+  level in the release check x4, so it now runs only in the probe bench,
+  where its rounding is judged; the sign-off's bench and gate-level runs
+  skip it.
 * The base's placed utilization (58.31%) is 0.86 points above 1.3's with
   the spares at 0.32; the rest is left open, and the VDD drop rose to 1.68%.
 * Mutants on the changed logic: the sign-off's draw on the 1.4 RTL (``--only

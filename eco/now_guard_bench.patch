@@ -455,7 +455,7 @@
    endfunction
  
    // =========================================================================
-@@ -1917,19 +1958,20 @@
+@@ -1917,24 +1958,32 @@
      check_counters(1);
      core_reset(10);
  
@@ -476,12 +476,30 @@
 -    // armed, so P can be taken to just before their level-3 slot rolls over.
      for (int i = 0; i < 128; i++) push_cancel(bank_timer(i % 2, 200 + i));
      wait_commands();
-     x = tw_probe_pkg::level3_checked;
+-    x = tw_probe_pkg::level3_checked;
 -    set_now(32'h00FF_FFF0);
-     tick_to(EPOCH + 32'h0100_0020, 8);
-     wait_cycles(600);
-     $display("r2: %0d level-3 nodes checked at the cascade's rounding", tw_probe_pkg::level3_checked - x);
-@@ -2963,7 +3005,11 @@
+-    tick_to(EPOCH + 32'h0100_0020, 8);
+-    wait_cycles(600);
+-    $display("r2: %0d level-3 nodes checked at the cascade's rounding", tw_probe_pkg::level3_checked - x);
+-    if (probes_bound() && tw_probe_pkg::level3_checked - x < 128)
+-      fail($sformatf("r2: %0d of 128 level-3 nodes reached the cascade's rounding", tw_probe_pkg::level3_checked - x));
++    // The rollover is 65,536 ticks away and only the probes judge the
++    // rounding, so a run without them (the sign-off's bench and its
++    // gate-level runs, which that wait would time out) stops here.
++    if (probes_bound()) begin
++      x = tw_probe_pkg::level3_checked;
++      tick_to(EPOCH + 32'h0100_0020, 8);
++      wait_cycles(600);
++      $display("r2: %0d level-3 nodes checked at the cascade's rounding", tw_probe_pkg::level3_checked - x);
++      if (tw_probe_pkg::level3_checked - x < 128)
++        fail($sformatf("r2: %0d of 128 level-3 nodes reached the cascade's rounding", tw_probe_pkg::level3_checked - x));
++    end else begin
++      $display("r2: level-3 cascade left to the run with probes");
++    end
+     core_reset(10);
+   endtask
+ 
+@@ -2963,7 +3012,11 @@
        foreach (big[i]) void'(push_arm(50 + i, big[i], i));
        wait_commands();
        check_counters(0);
@@ -494,7 +512,7 @@
        drain(1000);
      end
  
-@@ -3899,143 +3945,761 @@
+@@ -3899,143 +3952,761 @@
    endtask
  
    // =========================================================================
