@@ -351,8 +351,9 @@ linked, which 1.4 refuses (``write of 010 answered 10``):
   cancelled level-3 timers linked. The 1.4 bench writes ``NOW`` = 0x00FF_0000
   on the empty wheel first and arms the 128 level-3 timers to 0x01FF_0000,
   so that the wheel runs 65,536 ticks to the rollover and every node still
-  reaches the cascade's rounding check. The run takes about 11 s in place
-  of 0.7 s.
+  reaches the cascade's rounding check. That wait runs only with the RTL
+  probes, which alone judge the rounding, since it took the gate-level runs
+  of a release check past their time limit.
 * ``edges`` wrote 0xFFFF_FE00 before the tick wrap, with the cancelled arms
   of delays 0xFFFE_0000 and above linked. The 1.4 bench re-arms those
   timers to 4 ticks, so that they expire before the write, where it used

@@ -457,6 +457,16 @@ overflow and the router's DRC count.
      - 0
      - 92,573
      - 12,944
+   * - x4
+     - 4f9f2c0, 1.4
+     - 1.4 release check on the build of x3 (FAIL: gatesim r2 time-out, equiv, record)
+     - +51.1
+     - 0.0
+     - +14.0
+     - 0
+     - 0
+     - 92,573
+     - 12,944
 
 Runs b04 and b07 are trial builds of the back end on RTL that was still
 changing; their timing is the router's own extraction at SS. Run s01 is the
@@ -523,5 +533,5 @@ build (``s22_s23_release_1_3.rst``).
 Trials m1 to m5 ran the release 1.4 metal-only ECO on a trial build of the
 1.4 base, judged by the router on its own extraction
 (``m1_m5_eco_1_4_trials.rst``). Runs x2 and x3 are the sign-offs of the 1.4
-base and of release 1.4, each run alone and not recorded
-(``x2_x3_release_1_4.rst``).
+base and of release 1.4, each run alone and not recorded, and run x4 a
+first release check of 1.4 on the build of x3 (``x2_x3_release_1_4.rst``).
