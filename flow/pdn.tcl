@@ -20,9 +20,10 @@ set_voltage_domain -name Core -power VDD -ground VSS
 # ============================================================================
 # Core grid
 # ============================================================================
-# The mesh reaches the rails by stacked vias wherever an M9 strap crosses
-# them. M8 runs along the rails: each M8 strap lies over a rail of its own
-# net and takes vias from it directly.
+# The M1 and M2 rails are joined and reach the mesh through M2 to M9 stacks
+# wherever an M9 strap of their net crosses them. Each M8 strap runs midway
+# between two rails and takes no vias from them. It joins only the M9 straps
+# and the memory straps.
 define_pdn_grid -name core -voltage_domains Core -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins

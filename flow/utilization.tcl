@@ -1,8 +1,9 @@
 # ----------------------------------------------------------------------------
 # utilization.tcl  Utilization of the L-shaped core
 # ----------------------------------------------------------------------------
-# Cells, taps and macros over the area of the L. The core follows the die
-# but for one row along the notch, which is left in (0.1% of the area).
+# Cells, taps and macros over the die's L of 48,092 um2. The core stops one
+# row short at the south edge and at the north edge of the west leg, and four
+# rows short below the notch, so it is 250 um2 (0.52% of the L) smaller.
 
 # getPoints gives a point vector in OpenROAD and {x y} pairs in the router
 proc polygon_area {polygon} {
