@@ -77,19 +77,29 @@ burst. Both are readable (``NOW``, ``POSITION``).
 -------------
 
 A command is taken at the edge at which ``cmd_valid`` and ``cmd_ready`` are both
-high. ``cmd_ready`` is low while the core is in reset, for the first cycle
-after it ends and, from release 1.4, in the cycle in which a write to
-``NOW`` is decided (section 5). Commands take effect in the order in which they were taken, and
-every command is taken within a bounded time, whatever the state of the
-scheduler port.
+high. A command that is offered but not yet taken may be withdrawn or
+changed. Only the command present at the taking edge counts. ``cmd_ready`` is
+low while the core is in reset, for the first cycle after it ends and, from
+release 1.4, in the cycle in which a write to ``NOW`` is decided (section 5).
+Commands take effect in the order in which they were taken, and every command
+is taken within a bounded time, whatever the state of the scheduler port.
+
+A command waits longest behind arms that expire at once as they are placed
+(section 3.2). The expiry stage keeps up to two of them and takes them only
+in cycles in which neither the walker nor the cascade unit offers it a timer.
+While both expire timers, a third such arm therefore holds the command path,
+and the commands behind it wait until one of the two runs out of due timers.
+That takes about one cycle for each timer that they expire, so with a full
+wheel due at two neighbouring ticks a command can wait about 4,000 cycles.
 
 3.2 Arm
 -------
 
 An arm makes the timer due at tick ``E = N + max(delay, 1)`` (modulo 2^32),
-where ``N`` is the value of ``now`` in the cycle in which the command was taken.
-If the timer was already armed, the earlier arming is replaced (a *re-arm*).
-The event carries the queue and cookie of the latest arm.
+where ``N`` is the value of ``now`` just before the edge at which the command
+is taken. An arm taken at the edge at which ``now`` counts a tick keeps the
+old value. If the timer was already armed, the earlier arming is replaced (a
+*re-arm*). The event carries the queue and cookie of the latest arm.
 
 The arm is placed against the position ``P`` at the time of placement, with
 the distance ``D = E - P`` taken in 33 bits (``E`` is first extended by the
@@ -111,10 +121,11 @@ of 65,536 instead. The rounded tick ``E'`` is when the timer expires, so a
 timer on level 2 or 3 never expires early and at most 1/256 of its distance
 late. An arm whose rounded distance is 2^32 or more is *refused*: it changes
 nothing (an armed timer keeps its earlier arming) and is counted in
-``CNT_REFUSED``; a refused arm is not counted in ``CNT_ARM``. An arm is refused
-exactly when ``(now - P) + delay + r`` reaches 2^32, where ``r`` is the amount
-that rounds ``E`` up to a multiple of 65,536, so every delay up to 0xFFFE_0000
-ticks is taken at any lag ``now - P`` below 65,536.
+``CNT_REFUSED``; a refused arm is counted in neither ``CNT_ARM`` nor
+``CNT_REARM``. An arm is refused exactly when ``(now - P) + delay + r`` reaches
+2^32, where ``r`` is the amount that rounds ``E`` up to a multiple of 65,536,
+so every delay up to 0xFFFE_0000 ticks is taken at any lag ``now - P`` below
+65,536.
 
 Examples, with ``P = now``:
 
@@ -143,9 +154,11 @@ its place on the wheel, marked cancelled, until the mover reaches its due tick
 ``E'`` and drops it (``CNT_DROPPED``). Until then the timer is *linked*. A
 timer that has never been armed, whose event has been staged, or whose
 cancelled place has been dropped is *idle*. An arm of a linked timer, armed or
-cancelled, is a re-arm and is counted in ``CNT_REARM``. A cancel of a linked
-timer is counted in ``CNT_CANCEL``, and a cancel of an idle timer has no
-effect and is counted in ``CNT_CANCEL_IDLE``. A cancel, or a re-arm,
+cancelled, is a re-arm and is counted in ``CNT_REARM``. The timer is judged
+linked when the arm takes effect, so an arm taken less than 256 cycles before
+the old arming's due tick may count either way. A cancel of a linked timer is
+counted in ``CNT_CANCEL``, and a cancel of an idle timer has no effect and is
+counted in ``CNT_CANCEL_IDLE``. A cancel, or a re-arm,
 of a timer whose due tick has been reached by the mover may come too late:
 the old event may then still leave. This is the only case in which the
 outcome depends on timing, and it is bounded as follows. A cancel or re-arm
@@ -223,9 +236,11 @@ Release 1.0 keeps only the low twelve bits of ``E'`` and has no age: its
 
 The block keeps one credit counter per queue (0 to 255). An event of queue
 ``q`` is sent only while its counter is above zero and ``crd_link_up`` is high,
-and sending it takes one credit. ``crd_return[q]`` high in a cycle adds one
-credit. An event and a credit of one queue in one cycle leave the counter
-unchanged. A credit beyond 255 is lost, and ``ERROR.CREDIT_OVERFLOW`` is set.
+both as sampled at the edge that launches the event, and sending it takes one
+credit. An event can therefore be on the port in the cycle in which
+``crd_link_up`` falls. ``crd_return[q]`` high in a cycle adds one credit. An
+event and a credit of one queue in one cycle leave the counter unchanged. A
+credit beyond 255 is lost, and ``ERROR.CREDIT_OVERFLOW`` is set.
 
 The counters are held at zero while the core is in reset, while
 ``evt_link_up`` is low, and while ``crd_link_up`` is low. ``evt_link_up`` is
@@ -272,8 +287,9 @@ Offset            Name             Access  Content
 ================  ===============  ======  ====================================================
 
 Unused bits read 0. Any other offset reads 0 with SLVERR, and a write there is
-ignored with SLVERR. A write to a read-only register is ignored with OKAY.
-WSTRB is honoured on every writable byte.
+ignored with SLVERR. The two low address bits are ignored. A write to a
+read-only register is ignored with OKAY. WSTRB is honoured on every writable
+byte.
 
 A write to ``NOW`` loads both ``now`` and ``P`` with the value of ``now`` in
 which the bytes that WSTRB selects are replaced by the written ones, so a
@@ -287,37 +303,45 @@ which its arm is taken until the cycle after its event is staged (section
 4.1), or, if it was cancelled, after the mover drops it at its due tick
 ``E'`` (section 3.3), which can come up to 2^32 ticks after the arm; a core
 reset empties the wheel at once. A cancel, an illegal opcode and an arm that
-is refused are held only while they pass the command path. Staging falls
-between the synchronized tick at which ``now`` reaches ``E'`` and the cycle
-in which the event leaves the block, so a write decided in that span may be
-taken or refused. Releases 1.0 to 1.3 take every write, and there firmware
-must write ``NOW`` only while no timer is armed.
+is refused are held in the 6 cycles that follow the edge at which they are
+taken. Staging falls between the synchronized tick at which ``now`` reaches
+``E'`` and the cycle in which the event leaves the block, so a write decided
+in that span may be taken or refused. A write decided after the cycle in
+which the last held timer's event is on the port is taken. Releases 1.0 to
+1.3 take every write, and there firmware must write ``NOW`` only while no
+timer is armed.
 
-``MOVER_BUSY`` is high while the mover holds a detached list or a move in
-flight. ``LAGGING`` is high while ``P`` differs from ``now``. ``NEXT_DUE``\ *k*
-gives the first occupied slot of level *k* after the slot of ``P`` on that
-level, searching circularly, and is valid when the level holds any timer. It
-follows the wheel within a few cycles.
+``MOVER_BUSY`` is high while the walker or the cascade unit holds a list or a
+move is in flight. Timers in a waiting list leave it low. ``LAGGING`` is high
+while ``P`` differs from ``now``. ``NEXT_DUE``\ *k* gives the first occupied
+slot of level *k* after the slot of ``P`` on that level, searching
+circularly, and is valid when the level holds any timer. It follows the
+wheel within a few cycles.
 
 The counters wrap at 2^32. A write loads the written bytes, and an event
 counted in the same ``clk`` cycle as the write is added to the written value,
 so no count is lost. In ``ERROR``, a bit set in the same cycle as a write that
 clears it stays set. ``INJECT_LINK_PARITY`` stores the next new link word of an
 arm with its parity inverted, and ``INJECT_CTX_PARITY`` does the same for the
-next context word that an arm writes. Each clears itself once used. A parity
-error is found when the mover or an unlink reads the word, is counted in
-``CNT_PARITY`` and sets its ``ERROR`` bit, and the word is used as read.
+next context word that an arm writes. Each clears itself once used. The
+inversion lasts until the word is written again. A cancel (context word), or
+an insert at the head of the same slot (the old head's link word), before the
+first read leaves no error to find. A parity error is found when the mover or
+an unlink reads the word and sets its ``ERROR`` bit, and the word is used as
+read. Every error found is counted in ``CNT_PARITY``, so two found in one
+cycle count two.
 
 5.1 AXI4-Lite transfers
 -----------------------
 
-The slave serves one transfer at a time. A write is taken when ``axi_awvalid``
-and ``axi_wvalid`` are both high, with ``axi_awready`` and ``axi_wready`` high
-together for one cycle. A read is taken when ``axi_arvalid`` is high and no
-write is taken in that cycle, so a write wins over a read offered at the same
-time. ``axi_bvalid`` and ``axi_rvalid`` stay high until taken. A transfer
-completes within 8 ``axi_clk`` cycles. An AXI write and a counter update on
-one register in one cycle are resolved as above.
+The slave serves one transfer at a time. A write is taken at an edge at which
+``axi_awvalid`` and ``axi_wvalid`` are both high with ``axi_awready`` and
+``axi_wready``, which the slave raises together for one cycle. A read is
+taken when ``axi_arvalid`` is high and no write is taken in that cycle, so a
+write wins over a read offered at the same time. ``axi_bvalid`` and
+``axi_rvalid`` stay high until taken. A transfer completes within 8
+``axi_clk`` cycles. An AXI write and a counter update on one register in one
+cycle are resolved as above.
 
 6. Resets
 =========
@@ -335,19 +359,24 @@ Reset            Minimum length        Effect
                                        registers and counters, and ends any
                                        command in progress
 ``axi_rst_n``    4 ``axi_clk`` cycles  abandons the AXI transfer in progress and
-                                       leaves every register as it is
+                                       resets no register
 ===============  ====================  ============================================
 
 While the core is in reset, ``cmd_ready`` is low, ``evt_valid`` and
 ``evt_link_up`` are low, ``crd_return`` is ignored, and the AXI slave takes no
 address (``axi_awready``, ``axi_wready`` and ``axi_arready`` low). A transfer that
 the slave had taken before the core reset completes with SLVERR and read data
-0, and its write has no effect. Ticks during the core reset are not counted.
+0, and its write has no effect. A release of ``rst_n`` that meets setup at
+``clk`` edge *r* raises ``cmd_ready`` and ``evt_link_up`` at edge *r*\ +2, so
+the first command can be taken at *r*\ +3. A tick whose level change meets
+setup at the release edge *r* or later is counted, and an earlier one is not.
+
 While ``axi_rst_n`` is low, the AXI ready and valid outputs are low, and the
-core goes on working. A release of ``rst_n`` that meets setup at ``clk`` edge
-*r* raises ``cmd_ready`` and ``evt_link_up`` at edge *r*\ +2, so the first
-command can be taken at *r*\ +3. An AXI transfer offered in the first cycle
-after either reset has ended inside the block is served normally.
+core goes on working. A write that the slave took before ``axi_rst_n`` fell
+takes effect. Only its response is lost. A write whose valids fall before its
+handshake, as a master's do in an AXI reset, is not taken and changes
+nothing, even if the readies have risen. An AXI transfer offered in the first
+cycle after either reset has ended inside the block is served normally.
 
 7. Rates
 ========
@@ -355,10 +384,11 @@ after either reset has ended inside the block is served normally.
 The block takes an arm or a cancel every 2 cycles while the mover expires or
 cascades one timer every 2 cycles, in the *sustained mix*: commands offered in
 every cycle, three arms of idle timers to one cancel of an armed timer (a
-cancelled timer is armed again only after its due tick), due
-ticks spread over levels 0 to 2, and due slots loaded so that the mover always
-has work, with at most a third of its moves being cascades. The testbench
-measures the figures below on that mix.
+cancelled timer is armed again only after its due tick), and due slots loaded
+so that the mover always has work, with at most a third of its moves being
+cascades. Idle timers are taken oldest first, with IDs at random over both
+link banks, and about 58% of the arms fall on level 0, 40% on level 1 and 2%
+on level 2. The testbench measures the figures below on that mix.
 
 =============================  ========  ===============================================
 Figure                         Goal      Definition
@@ -368,11 +398,13 @@ Figure                         Goal      Definition
 ``FIGURE moved_per_kcycle``    >= 500    increase of ``CNT_EXPIRED + CNT_DROPPED +
                                          CNT_CASCADED + CNT_DEFERRED`` per 1,000 cycles
                                          over the same window
-``FIGURE slot256_cycles``      <= 800    cycles from the synchronized tick to the last
-                                         event of a slot of 256 timers, with no cascade
-                                         at that tick and credits available
-``FIGURE first_event_cycles``  <= 10     cycles from the synchronized tick to the first
-                                         event of that tick on an idle block
+``FIGURE slot256_cycles``      <= 800    cycles from the synchronized tick to the edge
+                                         at which the last event of a slot of 256
+                                         timers is sampled, with no cascade at that
+                                         tick and credits available
+``FIGURE first_event_cycles``  <= 10     cycles from the synchronized tick to the edge
+                                         at which the first event of that tick is
+                                         sampled, on an idle block
 =============================  ========  ===============================================
 
 Outside the mix the rates are lower, and the testbench prints each:

@@ -226,20 +226,22 @@ before lock and bank waits, above the 500 that the sustained mix needs.
 ---------------
 
 A tick toggle that meets setup at edge *k* reaches the second synchronizer
-stage at *k*\ +1 (the synchronized tick) and ``now`` at *k*\ +2. The detach
-runs in the next walker cycle, and the list head is registered one cycle
-later. The chain read, the read data register, the expiry decision (served
-in the cycle it arrives when the walker's request queue is empty), the FIFO
-write and the port register follow one cycle each, so the first event is on
-the port 8 or 9 cycles after the synchronized tick, depending on the phase,
-against the limit of 10. The bench measures 9.
+stage at *k*\ +1 (the synchronized tick *s*) and ``now`` at *s*\ +1. The
+detach takes the next edge, and the list head is registered at *s*\ +3. The
+chain read waits for the walker's phase and is issued at *s*\ +4 or *s*\ +5.
+The read data register follows, with the expiry decision in the same cycle
+when the walker's request queue is empty, and then the FIFO write and the
+port register one edge each. The scheduler therefore samples the first event
+at *s*\ +8 or *s*\ +9, depending on the phase, against the limit of 10. The
+testbench measures 9.
 
 4.3 Slot drain
 --------------
 
-The walker hops once every 2 cycles, so a slot of 256 timers drains in 512
-cycles plus the 9 of the first event, 521 cycles against the tick of 800.
-The cascade unit runs in the other phase and never delays it.
+The walker hops once every 2 cycles, so the last event of a slot of 256
+timers is sampled 510 cycles after the first, 518 or 519 cycles after the
+synchronized tick, against the tick of 800. The cascade unit runs in the
+other phase and never delays it. The testbench measures 519.
 
 5. Clocks, resets and modes
 ===========================
