@@ -167,45 +167,39 @@ clean-flow:
 # ============================================================================
 # Continuous integration
 # ============================================================================
-# The README's test command. Each part fails on its own, in three lanes that
+# The README's test command. Each part fails on its own, in two lanes that
 # run side by side at CI_THREADS threads each, so that CI ends within about
 # 20 minutes on an idle machine:
-#   RTL and bench   the sign-off's design, bench, coverage and mutant checks
-#                   for 1.0, the 1.1 ECO and 1.4, the benches with their RTL
-#                   probes, the reset X check and the failure cases of these
-#                   checks, the 1.4 bench's new run failing on the 1.1 RTL
-#   1.0 layout      the flow through placement with its log scan, floorplan
-#                   check and early sign-off, the equivalence of the placed
-#                   netlist with the RTL, the scan shift and the failure cases
-#                   of the floorplan and scan checks
-#   1.4 base        the 1.4 base flow, spares included, through placement
-#                   with the same checks and the failure cases of the
-#                   floorplan check's spare items
-# 1.2 and 1.3 run the stages that the 1.4 base runs, with settings of their
-# own and no spares, and are placed in make signoff only.
+#   RTL and bench   the sign-off's lock, design, bench, coverage and mutant
+#                   checks for 1.5, the bench with its RTL probes, the reset X
+#                   check and the failure cases of these checks, and the
+#                   repair tests failing on the RTL of 1.4
+#   1.5 layout      the flow through placement, spares included, with its log
+#                   scan, floorplan check and early sign-off, the equivalence
+#                   of the placed netlist with the RTL, the scan shift, and the
+#                   failure cases of the floorplan and scan checks
+# The layouts and ECOs of 1.0 to 1.4 are outside CI and make signoff.
 -include checks/checks.mk
 
-.PHONY: ci ci-bench ci-lane-rtl ci-lane-1-0 ci-lane-1-4
+.PHONY: ci ci-bench ci-lane-rtl ci-lane-layout
 
-CI_THREADS ?= 4
+CI_THREADS ?= 6
 
 ci-bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants
 
 ci-lane-rtl:
-	$(MAKE) -j1 ci-bench ci-eco test-eco-bench test-eco-defer probe-bench test-probe-bench xprop test-xprop \
-	    ci-g900m g900m-bench test-g900m-bench
+	$(MAKE) -j1 ci-r15-bench r15-bench test-r15-bench
+	$(R15_BENCH_MAKE) -j1 test-probe-bench test-xprop
 
-ci-lane-1-0:
-	$(MAKE) -j1 ci-flow equiv scan-shift test-scan-shift test-checks
-
-ci-lane-1-4:
-	$(MAKE) -j1 ci-g900s g900s-test-checks
+ci-lane-layout:
+	$(MAKE) -j1 ci-r15
+	$(R15_MAKE) -j1 scan-shift test-scan-shift
 
 # The patched sources are made once, ahead of the lanes that read them
 ci:
-	$(MAKE) eco-src g900m-src
-	$(MAKE) -j3 --output-sync=recurse THREADS=$(CI_THREADS) ci-lane-rtl ci-lane-1-0 ci-lane-1-4
+	$(MAKE) r15-src
+	$(MAKE) -j2 --output-sync=recurse THREADS=$(CI_THREADS) ci-lane-rtl ci-lane-layout
 
 # ============================================================================
 # Back end
@@ -469,25 +463,13 @@ timing-summary: $(SUMMARY_FIGURES) flow/timing_summary.py
 # ============================================================================
 # Sign-off
 # ============================================================================
-# Every stage from a clean tree to the GDS and the views, then the sign-off
-# and the project's own checks, and the hand-off views with their
-# read-back, for release 1.0, then for the release 1.1 ECO on its layout,
-# then for release 1.2 and release 1.3.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# Every stage of release 1.5 from a clean tree to the GDS and the views,
+# then its sign-off at 900 MHz with the project's own checks, the hand-off
+# views with their read-back and the bench, then its sign-off at 800 MHz
+# (flow/r15/r15.mk). SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
 signoff:
-	$(MAKE) clean-flow
-	$(MAKE) gds views
-	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS); status=$$?; \
-	$(MAKE) check-trunk check-clock-slew check-floorplan-final check-vt check-utilization cell-census || status=1; \
-	$(MAKE) handoff || status=1; \
-	$(MAKE) probe-bench xprop scan-shift SCAN_NETLIST=$(FLOW_DIR)/final.v || status=1; \
-	$(MAKE) test-eco-lef eco-signoff || status=1; \
-	$(MAKE) r12-signoff || status=1; \
-	$(MAKE) g900-signoff || status=1; \
-	$(MAKE) g900s-signoff || status=1; \
-	$(MAKE) g900m-signoff || status=1; \
-	exit $$status
+	$(MAKE) r15-signoff
 
 FLOORPLAN_DEF ?= $(FLOW_DIR)/pdn.def
 check-floorplan-final: $(FLOW_DIR)/final.def $(FLOORPLAN_DEF)
@@ -514,3 +496,8 @@ include flow/g900/g900.mk
 # ============================================================================
 include flow/g900s/g900s.mk
 include flow/g900m/g900m.mk
+
+# ============================================================================
+# Release 1.5
+# ============================================================================
+include flow/r15/r15.mk
