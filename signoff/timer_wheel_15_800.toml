@@ -16,6 +16,13 @@ synth = "build/r15/synth/timer_wheel.v"
 def   = "build/r15/flow/final.def"
 gds   = "build/r15/flow/final.gds"
 
+# The routed layout of release 1.0 is the start: 1.5 keeps its ports, pins,
+# pin order and outline, and everything inside is laid out anew.
+[frozen]
+start  = "build/flow/final.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "1.5 must drop into the same top as releases 1.0 to 1.4"
+
 # Modes
 [[mode]]
 name = "func"

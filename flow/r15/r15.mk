@@ -105,8 +105,10 @@ r15-test-checks: $(R15_FLOW)/place.def
 	    echo "r15-test-checks: $$name fails $$item as expected: $$(grep -m1 "^FAIL $$item " $(R15_FLOW)/cases/$$name.log | cut -c1-150)"; \
 	done
 
-r15-handoff: r15-layout
+# The abstract of 1.5 must equal that of 1.0 but for its header
+r15-handoff: r15-layout $(VIEW_DIR)/$(TOP).lef
 	$(R15_MAKE) handoff
+	python3 flow/lef_compare.py $(VIEW_DIR)/$(TOP).lef $(R15_DIR)/handoff/$(TOP).lef
 
 # Shift through every chain of the final netlist, spare flops included
 r15-scan-shift: r15-layout
@@ -175,9 +177,12 @@ test-r15-bench: r15-src
 # ============================================================================
 # Sign-off
 # ============================================================================
-# The layout, then its sign-off at 900 MHz and at 800 MHz, one after the
-# other, and the own checks, hand-off and bench
+# The routed layout and abstract of 1.0, which the sign-off's [frozen] table
+# and the abstract comparison read, then the layout of 1.5, its sign-off at
+# 900 MHz, the own checks, hand-off and bench, and its sign-off at 800 MHz
 r15-signoff:
+	$(MAKE) clean-flow
+	$(MAKE) $(FLOW_DIR)/final.def $(VIEW_DIR)/$(TOP).lef
 	rm -rf $(R15_DIR)
 	$(MAKE) r15-layout
 	signoff run signoff/$(TOP)_15.toml $(SIGNOFF_ARGS); status=$$?; \
