@@ -664,3 +664,171 @@ layout.
      - low
      - Fixed in the change plan's wording.
      - the bench's resets run and the reset X check
+
+9. Review of the release 1.5 repairs
+====================================
+
+The release 1.5 repairs, with the changed section 3.1 of the design plan and
+sections 3 to 7 of the interface datasheet, were reviewed apart from their
+writing, from the requirements, the design plan and the datasheet alone. The
+cases were worked from the documents' own figures, and small scripted models
+of the lock arbitration, the command order and the sustained mix checked
+them. The table gives each finding as it was raised, with the outcome in
+the plan and the datasheet. No RTL changed for any of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Outcome
+     - Cover
+   * - P1a
+     - A level-1 slot of 256 timers rolls over under level-0 arms offered
+       in every cycle. The cascade is granted once in 18 cycles, so the
+       timer due at the first tick after the rollover, walked last, leaves
+       about 4,600 cycles later with ``late`` = 4 while ``P`` equals
+       ``now``, against "late is 0 on a wheel that keeps up".
+     - medium
+     - Kept by design. The datasheet (section 4.1) states the exception and
+       the bound: a rolled list of *n* timers bound for the level takes
+       about 18 *n* cycles, and its timers can leave up to about
+       ``ceil(18 * n / t)`` ticks late. A simulation measured 4,598 cycles
+       and ``late`` = 4.
+     - the 1.5 bench's ``cascade_share`` run for the bounded wait, and
+       the lateness of a full slot in simulation only
+   * - P1b
+     - The wait given as at most 15 cycles is 16: the command unit holds
+       the level through the 16th cycle, and the cascade is granted in the
+       17th. Arms then run at 8 per 18 cycles, and the count after an
+       insert is placed again on another level was not stated.
+     - low
+     - Fixed in the plan (section 3.1) and the datasheet (section 7): 16
+       cycles of wait and a hold of 2, arms at 8 per 18 cycles (444 per
+       1,000). The count restarts when the stale insert holds its old
+       level, so it can wait 16 cycles more on the new one.
+     - the 1.5 bench's ``cascade_share`` run
+   * - P1c
+     - At a level-2 rollover the cascade unit holds the level-2 list
+       (bound for level 1) and the level-1 list (due from the next tick).
+       With the level-2 list walked first under arms on level 1, the
+       level-1 timers leave with ``late`` up to 4.
+     - medium
+     - Kept by design. The lists are walked highest level first, which the
+       plan (section 1) and the datasheet (section 4.1) now state, with the
+       same bound for the lower list. A simulation measured 4,636 cycles
+       and ``late`` = 4.
+     - none, simulation only
+   * - P1d
+     - The detach's rank against the inserters was not written, so a
+       detach behind back-to-back arms could be read as starved.
+     - low
+     - Fixed in the plan (section 3.1): the detach goes before both
+       inserters and a reservation, and no inserter is granted a level
+       that a waiting detach needs, so the detach waits at most for the
+       second cycle of a hold.
+     - none
+   * - P1e
+     - The sustained mix with a rollover of 256 timers into level 0.
+     - --
+     - No failing case found: the reservation seldom fires in the mix.
+     - the workload run
+   * - P2a
+     - The longest command wait was given as about 4,000 cycles, which a
+       testbench cannot check, without saying whether drains count, and
+       the plan said that no command waits for the mover.
+     - medium
+     - Kept in the design. The datasheet (section 3.1) gives the rule from
+       the expiry stage's order: one cycle for each timer that the walker
+       or the cascade unit hands on during the wait, up to two for a
+       deferral, and a deferred timer again at each drain. The wait is at
+       most 4,096 cycles and one for each arm ahead while no timer is
+       deferred, and measured 3,982 cycles with 4,000 timers due at two
+       neighbouring ticks. The plan (section 3.2) now limits its claim to
+       the re-arm pause.
+     - none, simulation only, and the case with drains during the wait
+       was not run
+   * - P2b
+     - A cancel taken about 790 cycles before its timer's due tick waits
+       behind held arms in the command path past that tick, and the old
+       event leaves, against the 256-cycle rule.
+     - medium
+     - Fixed in the datasheet (section 3.3): the 256 cycles count from the
+       command's taking edge moved later by its wait behind held arms, so
+       a cancel that waits is judged by the end of that wait.
+     - none
+   * - P3a
+     - A fall of ``axi_rst_n`` passes the synchronizer in two edges, so
+       readies launched after the pin fell are still high, and a handshake
+       can complete after the fall.
+     - medium
+     - Fixed in the datasheet (section 6) by edge: a handshake at *f* or
+       earlier is taken and takes effect, one at *f* + 1 or *f* + 2 is not
+       taken and changes nothing, and the outputs are launched low from
+       *f* + 2. A simulation confirmed each row.
+     - the 1.5 bench's ``axi_abandon`` run for valids that fall before the
+       handshake, and the edges in simulation only
+   * - P3b
+     - No edge was given for the first transfer after either reset, and
+       the read condition left out ``axi_arready``.
+     - low
+     - Fixed in the datasheet (sections 5.1 and 6): the first transfer at
+       *r* + 3 after ``axi_rst_n``, and at ``clk`` edge *r* + 4 or *r* + 5
+       after ``rst_n``, both measured in simulation.
+     - none, simulation only
+   * - P3c
+     - One injected context error on a level-2 timer was said to count up
+       to four times, at two cascade moves, the expiry and a drain.
+     - low
+     - Fixed in the datasheet (section 5): each read of the word counts
+       again until the word is written, with the count per path for both
+       injections. A level-2 timer is expired by the cascade unit at its
+       level-1 rollover, so the count is up to three, and once more for
+       each further drain. A simulation counted two without a deferral.
+     - the 1.5 bench's ``parity_count`` run for one expiry
+   * - P3d
+     - A real error in a link word can make the walker revisit nodes and
+       repeat events, since the word is used as read.
+     - medium
+     - Kept by design. The datasheet (section 5) states that the block
+       does not recover from a corrupted link word, that a walk can repeat
+       events or end early, and that the error shows in ``ERROR`` and
+       ``CNT_PARITY``.
+     - none
+   * - P4
+     - The sustained mix left free the tick period, the delay law, the
+       start state, the window, the order of arms and cancels, the cancel
+       target, when a cancelled timer is idle again, and the queues and
+       credits, each of which moves ``cmd_per_kcycle`` by more than a few
+       percent.
+     - high
+     - Fixed in the datasheet (section 7) with a table of every choice as
+       the testbench runs it, the checks that it makes on the mix, and
+       that a deferral counts twice in ``moved_per_kcycle``.
+     - the workload run
+   * - P5
+     - The plan's budget put a third of the arms on level 0, against 58% in
+       the datasheet's mix.
+     - low
+     - Fixed in the plan (section 3): level 0 carries 1.54 of its 2 bucket
+       accesses, with the link and context figures unchanged.
+     - none needed
+   * - P6
+     - The plan still gave the release 1.0 rule for the ``late`` of a
+       waiting timer, modulo 4,096, against the datasheet's age rule.
+     - medium
+     - Fixed in the plan (section 1.2): the due bits and the age rule, with
+       the datasheet (section 4.1) holding the exact rule.
+     - the bench's ``edges`` run (age steps) and ``review2`` run (long
+       waits)
+   * - P7
+     - The plan said that every memory word carries parity, while the
+       bucket word has none, and the requirements name heads and tails.
+     - low
+     - Fixed in the plan (section 1.2): bucket words carry no parity
+       because their three fields take all 32 bits, and the bucket keeps
+       the head with a copy of the head node's ``next`` and ``sub`` in
+       place of a tail.
+     - none needed

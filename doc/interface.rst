@@ -85,12 +85,29 @@ Commands take effect in the order in which they were taken, and every command
 is taken within a bounded time, whatever the state of the scheduler port.
 
 A command waits longest behind arms that expire at once as they are placed
-(section 3.2). The expiry stage keeps up to two of them and takes them only
-in cycles in which neither the walker nor the cascade unit offers it a timer.
-While both expire timers, a third such arm therefore holds the command path,
-and the commands behind it wait until one of the two runs out of due timers.
-That takes about one cycle for each timer that they expire, so with a full
-wheel due at two neighbouring ticks a command can wait about 4,000 cycles.
+(section 3.2). The expiry stage takes at most one timer in each cycle, the
+walker's first and then the cascade unit's, and an arm of the command path
+only in a cycle in which neither of the two has a timer for it. It keeps two
+such arms. A third holds the command path, and the commands behind it wait,
+those already taken among them. Each cycle of that wait goes to a timer that
+the walker or the cascade unit hands to the expiry stage, or to an arm ahead
+in the command path. A timer that is staged or dropped takes one cycle, and
+one that is moved to a waiting list up to two, and more while its link bank's
+write queue is full or a drain of that list is in flight. The walker and the
+cascade unit hand on each timer once when it falls due or is dropped, and a
+deferred timer again at each drain of its waiting list.
+
+While every queue has room in its FIFO, no timer is deferred, so a command
+waits at most one cycle for each of the 4,096 timers and one for each arm
+ahead of it in the command path. A simulation with 4,000 timers due at two
+neighbouring ticks 8 cycles apart, and arms of delay 1 offered throughout,
+measured a wait of 3,982 cycles, and 3,986 cycles with the scheduler
+returning no credits, so that timers were deferred. A wait in which timers
+are deferred and then drained takes up to three cycles for each timer, two at
+its deferral and one at its drain (12,288 cycles for 4,096 timers), one more
+for each drain that finds its FIFO full again, and the cycles in which a
+deferral waits for its link bank or for a drain in flight. That case was not
+measured.
 
 3.2 Arm
 -------
@@ -154,17 +171,21 @@ its place on the wheel, marked cancelled, until the mover reaches its due tick
 ``E'`` and drops it (``CNT_DROPPED``). Until then the timer is *linked*. A
 timer that has never been armed, whose event has been staged, or whose
 cancelled place has been dropped is *idle*. An arm of a linked timer, armed or
-cancelled, is a re-arm and is counted in ``CNT_REARM``. The timer is judged
-linked when the arm takes effect, so an arm taken less than 256 cycles before
-the old arming's due tick may count either way. A cancel of a linked timer is
-counted in ``CNT_CANCEL``, and a cancel of an idle timer has no effect and is
-counted in ``CNT_CANCEL_IDLE``. A cancel, or a re-arm,
-of a timer whose due tick has been reached by the mover may come too late:
-the old event may then still leave. This is the only case in which the
-outcome depends on timing, and it is bounded as follows. A cancel or re-arm
-taken at least 256 ``clk`` cycles before the synchronized tick at which ``now``
-reaches ``E'`` always stops the old event. One taken later leaves the order
-free: the old event leaves once or not at all, and a re-arm still gives
+cancelled, is a re-arm and is counted in ``CNT_REARM``. Below, a command's
+edge is its taking edge, moved later by the cycles for which it waits behind
+held arms in the command path (section 3.1), and is the taking edge itself
+when it does not wait. The timer is judged linked when the arm takes effect,
+so an arm whose edge falls less than 256 cycles before the old arming's due
+tick may count either way. A cancel of a linked timer is counted in
+``CNT_CANCEL``, and a cancel of an idle timer has no effect and is counted in
+``CNT_CANCEL_IDLE``. A cancel, or a re-arm, of a timer whose due tick has been
+reached by the mover may come too late: the old event may then still leave.
+This is the only case in which the outcome depends on timing, and it is
+bounded as follows. A cancel or re-arm whose edge falls at least 256 ``clk``
+cycles before the synchronized tick at which ``now`` reaches ``E'`` always
+stops the old event. A cancel that is taken earlier but waits in the command
+path is judged by that later edge, not by its taking edge. Otherwise the order
+is free: the old event leaves once or not at all, and a re-arm still gives
 exactly one event for the new arming.
 
 3.4 Commands on one timer
@@ -188,11 +209,24 @@ A command with opcode ``00`` or ``11`` is taken, ignored and counted in
 ----------
 
 Every expired timer that was not cancelled gives exactly one event on
-``evt_valid`` with its queue on ``evt_queue`` and ``evt_data = {late, timer_id,
-cookie}``. ``late`` is ``min(255, now - E')`` taken when the event is staged
-inside the block, so it is 0 on a wheel that keeps up. Events of one queue
-leave in the order in which they were staged. The order between queues, and
-between timers due at one tick, is free.
+``evt_valid`` with its queue on ``evt_queue`` and ``evt_data = {late,
+timer_id, cookie}``. ``late`` is ``min(255, now - E')`` taken when the event
+is staged inside the block, so it is 0 on a wheel that keeps up, with one
+exception. A cascade insert to a level on which arms are offered in every
+cycle is granted once in 18 cycles (section 7), so a rolled-over list of *n*
+timers bound for that level takes about 18 *n* cycles to move. Its timers that
+fall due meanwhile can leave up to about ``ceil(18 * n / t)`` ticks late, for
+a tick of *t* cycles, while ``P`` equals ``now`` and ``LAGGING`` is low. The
+cascade unit walks the rolled-over lists highest level first, so at a rollover
+of level 2 under arms on level 1, the timers of the level-1 list wait in the
+same way behind the level-2 list's *n* timers bound for level 1. In
+simulation, with ticks of 800 cycles, the last timer of a level-1 slot of 256,
+due at the first tick after the rollover, left 4,598 cycles after it with
+``late`` = 4, and a level-1 list behind 256 level-2 timers bound for level 1
+left after 4,636 cycles with ``late`` = 4.
+
+Events of one queue leave in the order in which they were staged. The order
+between queues, and between timers due at one tick, is free.
 
 Each queue has a staging FIFO of ``STAGE_DEPTH`` entries (2 in this design). A
 due timer whose FIFO is full is moved once to a waiting list of its queue and
@@ -321,27 +355,39 @@ wheel within a few cycles.
 The counters wrap at 2^32. A write loads the written bytes, and an event
 counted in the same ``clk`` cycle as the write is added to the written value,
 so no count is lost. In ``ERROR``, a bit set in the same cycle as a write that
-clears it stays set. ``INJECT_LINK_PARITY`` stores the next new link word of an
-arm with its parity inverted, and ``INJECT_CTX_PARITY`` does the same for the
-next context word that an arm writes. Each clears itself once used. The
+clears it stays set. ``INJECT_LINK_PARITY`` stores the next new link word of
+an arm with its parity inverted, and ``INJECT_CTX_PARITY`` does the same for
+the next context word that an arm writes. Each clears itself once used. The
 inversion lasts until the word is written again. A cancel (context word), or
 an insert at the head of the same slot (the old head's link word), before the
 first read leaves no error to find. A parity error is found when the mover or
 an unlink reads the word and sets its ``ERROR`` bit, and the word is used as
 read. Every error found is counted in ``CNT_PARITY``, so two found in one
-cycle count two.
+cycle count two, and a word that is read again before it is written counts
+again. The mover reads a context word at every cascade move, at the expiry and
+at every drain of a waiting list that reaches the timer, and writes it at none
+of them. One ``INJECT_CTX_PARITY`` on a timer armed on level 2 therefore
+counts up to three times: at the cascade move of its level-2 rollover, at its
+level-1 rollover, where its due tick (a multiple of 256) makes the cascade
+unit expire it, and at one drain. Each further drain counts once more. A
+cascade move and a deferral rewrite the link word, so ``INJECT_LINK_PARITY``
+counts once at the mover's read, and once more for each re-arm unlink that
+reads the word first. The block does not recover from a corrupted link word. A
+list is walked as its words read, so a real error in a link word can repeat
+events or end a walk early, and it shows only in ``ERROR`` and ``CNT_PARITY``.
 
 5.1 AXI4-Lite transfers
 -----------------------
 
 The slave serves one transfer at a time. A write is taken at an edge at which
 ``axi_awvalid`` and ``axi_wvalid`` are both high with ``axi_awready`` and
-``axi_wready``, which the slave raises together for one cycle. A read is
-taken when ``axi_arvalid`` is high and no write is taken in that cycle, so a
-write wins over a read offered at the same time. ``axi_bvalid`` and
-``axi_rvalid`` stay high until taken. A transfer completes within 8
-``axi_clk`` cycles. An AXI write and a counter update on one register in one
-cycle are resolved as above.
+``axi_wready``, which the slave raises together for one cycle. A read is taken
+at an edge at which ``axi_arvalid`` and ``axi_arready`` are both high. The
+slave raises ``axi_arready`` for one cycle, and only in a cycle in which it
+raises no write readies, so a write wins over a read offered at the same time.
+``axi_bvalid`` and ``axi_rvalid`` stay high until taken. A transfer completes
+within 8 ``axi_clk`` cycles. An AXI write and a counter update on one register
+in one cycle are resolved as above.
 
 6. Resets
 =========
@@ -371,24 +417,74 @@ the slave had taken before the core reset completes with SLVERR and read data
 the first command can be taken at *r*\ +3. A tick whose level change meets
 setup at the release edge *r* or later is counted, and an earlier one is not.
 
-While ``axi_rst_n`` is low, the AXI ready and valid outputs are low, and the
-core goes on working. A write that the slave took before ``axi_rst_n`` fell
-takes effect. Only its response is lost. A write whose valids fall before its
-handshake, as a master's do in an AXI reset, is not taken and changes
-nothing, even if the readies have risen. An AXI transfer offered in the first
-cycle after either reset has ended inside the block is served normally.
+The AXI reset acts by ``axi_clk`` edge, and the core goes on working
+through it. If the fall of ``axi_rst_n`` first meets setup at edge *f*, the
+slave still works at *f* and *f*\ +1 and is reset from *f*\ +2. The table
+gives the outcome of a transfer by the edge of its handshake.
+
+=====================  ==========================================================
+Handshake              Outcome
+=====================  ==========================================================
+*f* or earlier         taken and takes effect, but its response can be lost
+*f*\ +1 or *f*\ +2     completes on the bus if readies launched at *f* or
+                       *f*\ +1 are high, but is not taken and changes nothing
+*f*\ +3 or later       none: the ready and valid outputs are launched low from
+                       *f*\ +2 until the reset ends
+=====================  ==========================================================
+
+A write whose valids fall before its handshake, as a master's do in an AXI
+reset, is not taken and changes nothing, even if the readies have risen. If
+the rise of ``axi_rst_n`` first meets setup at edge *r*, the slave can raise
+its readies at *r*\ +2, and the first transfer can be taken at *r*\ +3.
+After a release of ``rst_n`` that meets setup at ``clk`` edge *r*, the slave
+first raises its readies at the first ``axi_clk`` edge after *r*\ +1, and
+the first transfer can be taken at the next ``axi_clk`` edge, ``clk`` edge
+*r*\ +4 or *r*\ +5.
 
 7. Rates
 ========
 
 The block takes an arm or a cancel every 2 cycles while the mover expires or
-cascades one timer every 2 cycles, in the *sustained mix*: commands offered in
-every cycle, three arms of idle timers to one cancel of an armed timer (a
-cancelled timer is armed again only after its due tick), and due slots loaded
-so that the mover always has work, with at most a third of its moves being
-cascades. Idle timers are taken oldest first, with IDs at random over both
-link banks, and about 58% of the arms fall on level 0, 40% on level 1 and 2%
-on level 2. The testbench measures the figures below on that mix.
+cascades one timer every 2 cycles, in the *sustained mix*. The table defines
+the mix as the testbench runs it. Every arm is of an idle timer, so the mix
+has no re-arm.
+
+==============  ==============================================================
+Item            Definition
+==============  ==============================================================
+Start           empty wheel, ``NOW`` written to 0x0001_FB00, all 4,096 timers
+                idle in a pool in random order
+Ticks           one every 8 cycles
+Commands        offered in every cycle, each chosen when the one before is
+                taken, a cancel while three times the cancels so far is less
+                than the arms so far and a target is found, and otherwise an
+                arm of the first timer in the pool
+Arm             delay uniform on 1 to 255 (58%), 256 to 1,755 (40%) or
+                65,536 to 69,631 (2%), queue uniform on 0 to 15, new cookie
+Cancel target   up to 8 tries, each of a random arm taken and not tried
+                before, whose timer is taken if that arm is still its latest,
+                has given no event and is due at least 40 ticks after ``now``
+Pool            a timer returns to the end of the pool when its event is
+                sampled, and a cancelled timer once it is known dropped.
+                ``CNT_DROPPED`` and ``POSITION`` are read about every 100
+                cycles, and the cancelled timers due by ``POSITION`` return
+                when ``CNT_DROPPED`` equals their number. A cancelled timer
+                also returns 5,000 cycles after the synchronized tick at
+                which it is due.
+Scheduler       32 entries per queue, each freed 2 to 12 cycles (uniform)
+                after its event, one credit per queue and cycle returned for
+                each freed entry, ``crd_link_up`` high
+Window          opens at the first sample 12,000 cycles or more after the
+                start and closes at the first sample 24,000 cycles or more
+                after it opens
+==============  ==============================================================
+
+In the window the testbench checks that a command is offered in every cycle,
+that the pool never runs empty, that arms fall on levels 0 to 2, that at
+most a third of the moves are cascades and that the mover is idle in at most
+2% of its status samples. It measures the figures below on that mix. A
+deferred timer counts twice in ``moved_per_kcycle``, at its deferral and
+when it is staged.
 
 =============================  ========  ===============================================
 Figure                         Goal      Definition
@@ -401,7 +497,8 @@ Figure                         Goal      Definition
 ``FIGURE slot256_cycles``      <= 800    cycles from the synchronized tick to the edge
                                          at which the last event of a slot of 256
                                          timers is sampled, with no cascade at that
-                                         tick and credits available
+                                         tick or still running from an earlier
+                                         one, and credits available
 ``FIGURE first_event_cycles``  <= 10     cycles from the synchronized tick to the edge
                                          at which the first event of that tick is
                                          sampled, on an idle block
@@ -412,7 +509,12 @@ Outside the mix the rates are lower, and the testbench prints each:
 * A window of cascades alone moves about one timer every 2 cycles (490 per
   1,000 cycles) with no commands.
 * Arms that all land on one level are limited to one every 2 cycles by that
-  level's bucket memory.
+  level's bucket memory. A cascade insert to that level waits at most 16
+  cycles behind them and then holds the level for 2, so under arms offered
+  in every cycle a cascade moves one timer every 18 cycles and the arms run
+  at 8 per 18 cycles (444 per 1,000 cycles). An insert placed again because
+  ``P`` moved past its slot waits afresh on its new level. Section 4.1 gives
+  the lateness that follows.
 * Timer IDs that all fall on one link bank share that bank with the mover: a
   chain read refused by a full write queue is served before new writes enter
   it, so the bank is shared about evenly. While the mover expires timers of

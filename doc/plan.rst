@@ -27,12 +27,12 @@ distance ``D = E - P``, level ``k`` holding distances from ``256^k`` to
 When ``now`` passes ``P``, the walker detaches the level-0 slot of tick
 ``P + 1`` and, at a rollover, the rolled-over slot of every higher level, all
 in one cycle, and only then moves ``P``. The walker drains the level-0 list
-and stages one event per node. The cascade unit walks the rolled-over lists
-and places each node again from its exact due tick against the current
-``P``. A node that is already due expires at once. When the cascade unit has
-no list of its own and the walker is still on its current list, the cascade
-unit takes the walker's next level-0 list and expires it, so a lagging wheel
-drains two due lists at once.
+and stages one event per node. The cascade unit walks the rolled-over lists,
+highest level first, and places each node again from its exact due tick
+against the current ``P``. A node that is already due expires at once. When
+the cascade unit has no list of its own and the walker is still on its
+current list, the cascade unit takes the walker's next level-0 list and
+expires it, so a lagging wheel drains two due lists at once.
 
 1.1 Lists
 ---------
@@ -54,7 +54,7 @@ head flag still says.
 1.2 Words
 ---------
 
-Each memory word is protected by even parity over its other bits.
+Each link and context word carries even parity over its other bits.
 
 ==================  ======  ===============================================================
 Memory              Bits    Fields
@@ -65,9 +65,18 @@ Context array       39      ``cookie[31:0]``, ``queue[3:0]``, ``live``, spare, p
 Bucket array        32      ``head[11:0]``, ``head_next[11:0]``, ``head_sub[7:0]``
 ==================  ======  ===============================================================
 
-A node in a waiting list keeps the low twelve bits of its due tick in
-``{spare, level, sub}``, from which ``late`` is taken when it leaves, so a
-wait of 4,096 ticks or more is reported modulo 4,096 (saturated at 255).
+Bucket words carry no parity, because the head, the copy of the head node's
+``next`` and its ``sub`` take all 32 bits of the bucket macro's word. Lists
+grow at the head, so the bucket keeps that copy in place of a tail.
+
+A node in a waiting list keeps twelve due bits in ``{spare, level, sub}``,
+the low twelve bits of its due tick, or those of ``now - 1024`` if it is
+deferred more than 512 ticks late. Each waiting list also has an age from 0
+to 2, which counts the multiples of 1,024 that ``now`` reaches while the list
+holds a timer. A waiting timer staged from a list of age 2 reads ``late`` =
+255, and any other waiting timer reads ``min(255, (now - D) mod 4096)`` of
+its due bits ``D``, so ``late`` never reads below the true figure. The
+*Denebola-TW interface datasheet* gives the rule exactly (section 4.1).
 
 A timer's link and context words sit in bank ``^timer_id`` (the XOR of its
 twelve bits) at word ``timer_id[11:1]``. The XOR spreads strided IDs evenly
@@ -156,12 +165,16 @@ Re-arm unlink                  up to 3 reads,         none       up to 1 write  
                                2 writes
 =============================  =====================  =========  ================  ===============
 
-In the sustained mix (one command every 2 cycles, three arms to one cancel;
-one move every 2 cycles, at most a third of them cascades) the link banks
-carry 1.5 arm writes, 1 chain read and 0.67 cascade writes per 2 cycles, 3.17
-of their 4 accesses. The context banks carry 1 write and 1 read of 4. The
-busiest bucket memory, level 0, carries the inserts of a third of the arms and
-of all cascades from level 1, 1.17 of 2 accesses.
+The sustained mix of the interface datasheet (section 7) takes one command
+every 2 cycles, three arms to one cancel, with 58% of the arms on level 0,
+40% on level 1 and 2% on level 2, and makes one move every 2 cycles, at most
+a third of them cascades. Per 2 cycles the link banks then carry 1.5 arm
+writes, 1 chain read and 0.67 cascade writes, 3.17 of their 4 accesses. The
+context banks carry 1 write and 1 read of 4. The busiest bucket memory,
+level 0, carries the inserts of 58% of the 0.75 arms (0.87 accesses) and, if
+every cascade comes from level 1, those of 0.33 cascades (0.67 accesses),
+1.54 of its 2 accesses. Level 1 carries the inserts of 40% of the arms (0.6
+accesses) and the cascades from level 2.
 
 3.1 Arbitration
 ---------------
@@ -178,8 +191,27 @@ so the chains can never starve the writes.
 
 Each level's bucket memory has one port, so the slot lock is held per level:
 an inserter holds its level for the read cycle and the write cycle, and the
-detach takes every level it needs in one cycle. An inserter that takes the
-lock after ``P`` has moved since its placement is placed again first.
+detach takes every level it needs in one cycle. The detach goes before both
+inserters and before a reservation, and no inserter is granted a level that
+a waiting detach needs, so the detach waits at most for the second cycle of
+a hold already granted.
+
+When both inserters ask for one level, the command unit's goes first,
+because the command port has the least rate to spare. Arms on one level ask
+for it again as each hold ends, so a cascade insert that has asked for 15
+cycles without a grant reserves its level against the command unit from the
+next cycle until it is granted (``cascade_wait``, limit 15). Behind arms
+offered in every cycle, the cascade insert is therefore granted in the 17th
+cycle of its request, after 8 arm grants, and one cascade insert and 8 arms
+share every 18 cycles. The limit keeps the command rate of the sustained
+mix, whose cascade inserts seldom wait that long, and bounds the wait of a
+cascade behind arms on its level.
+
+An inserter that takes the lock after ``P`` has moved since its placement
+writes nothing in its hold and is placed again. The count of the cascade
+inserter restarts with that hold, because it clears whenever the cascade
+inserter holds a level, so an insert placed again on a level that arms keep
+busy can wait 16 cycles more there.
 
 3.2 Re-arm
 ----------
@@ -189,8 +221,9 @@ in flight, the cascade pipeline and the expiry stage empty, and the command
 unit then unlinks the node: it reads the node, its predecessor and its
 successor as needed, rewrites them, and updates the bucket copy or the list
 register that named the head. The node is then inserted as a new arm. The
-pause lasts a few cycles and never a whole list, so no command waits for the
-mover.
+pause lasts a few cycles and never a whole list, so a re-arm does not wait
+for the mover to finish a list. A command can still wait behind the mover's
+expiries at the expiry stage (interface datasheet, section 3.1).
 
 4. Pipelines and latency
 ========================
