@@ -137,12 +137,13 @@ xprop: $(RTL) $(RTL_MODELS) checks/xprop/xprop_tb.sv
 	$(call elapsed,xprop); \
 	[ $$status -eq 0 ] || { echo "xprop: FAIL, see $(XPROP_DIR)/sim.log"; exit 1; }
 
-# A case edits the file on its file line in a copy of the RTL.
+# A case edits the RTL file named on its file line, in a copy of the RTL.
 test-xprop: $(RTL) $(RTL_MODELS) checks/xprop/xprop_tb.sv
 	@for case in tests/cases/xprop/*.sed; do \
 	    name=$$(basename $$case .sed); dir=$(CHECKS_DIR)/xprop_cases/$$name; \
 	    file=$$(sed -n 's/^# file //p' $$case); \
-	    case " $(RTL) " in *" $$file "*) ;; *) echo "test-xprop: $$name names no file of the RTL"; exit 1 ;; esac; \
+	    file=$$(for source in $(RTL); do case $$source in */$$(basename $$file)) echo $$source ;; esac; done | head -1); \
+	    [ -n "$$file" ] || { echo "test-xprop: $$name names no file of the RTL"; exit 1; }; \
 	    rm -rf $$dir; mkdir -p $$dir/rtl; cp $(RTL) $$dir/rtl/; \
 	    sed -f $$case $$file > $$dir/rtl/$$(basename $$file); \
 	    if cmp -s $$dir/rtl/$$(basename $$file) $$file; then echo "test-xprop: $$name changes nothing"; exit 1; fi; \
@@ -193,12 +194,13 @@ probe-bench: $(RTL) $(BENCH_FILES) $(PROBES)
 	$(call elapsed,probe-bench); \
 	[ $$status -eq 0 ] || { echo "probe-bench: FAIL"; exit 1; }
 
-# A case edits the file on its file line in a copy of the RTL.
+# A case edits the RTL file named on its file line, in a copy of the RTL.
 test-probe-bench: $(RTL) $(BENCH_FILES) $(PROBES)
 	@for case in tests/cases/probes/*.sed; do \
 	    name=$$(basename $$case .sed); dir=$(CHECKS_DIR)/probe_cases/$$name; \
 	    file=$$(sed -n 's/^# file //p' $$case); \
-	    case " $(RTL) " in *" $$file "*) ;; *) echo "test-probe-bench: $$name names no file of the RTL"; exit 1 ;; esac; \
+	    file=$$(for source in $(RTL); do case $$source in */$$(basename $$file)) echo $$source ;; esac; done | head -1); \
+	    [ -n "$$file" ] || { echo "test-probe-bench: $$name names no file of the RTL"; exit 1; }; \
 	    rm -rf $$dir; mkdir -p $$dir/rtl; cp $(RTL) $$dir/rtl/; \
 	    sed -f $$case $$file > $$dir/rtl/$$(basename $$file); \
 	    if cmp -s $$dir/rtl/$$(basename $$file) $$file; then echo "test-probe-bench: $$name changes nothing"; exit 1; fi; \
