@@ -24,6 +24,56 @@ timer_wheel,setup_slack_ns,0.068688
 timer_wheel,synth_cells,72230
 timer_wheel,timed_endpoints,56376
 timer_wheel,wire_length_um,638181
+timer_wheel-15,bench_cascade_per_kcycle,490
+timer_wheel-15,bench_cmd_per_kcycle,560
+timer_wheel-15,bench_cycles,46189
+timer_wheel-15,bench_first_event_cycles,9
+timer_wheel-15,bench_moved_per_kcycle,520
+timer_wheel-15,bench_one_bank_arm_per_kcycle,338
+timer_wheel-15,bench_one_bank_moved_per_kcycle,334
+timer_wheel-15,bench_one_level_arm_per_kcycle,501
+timer_wheel-15,bench_r4_cmd_wait_max_cycles,21
+timer_wheel-15,bench_r7_slot_after_cascade_cycles,520
+timer_wheel-15,bench_rearm_per_kcycle,56
+timer_wheel-15,bench_slot256_cycles,519
+timer_wheel-15,cell_area_um2,12906.1
+timer_wheel-15,core_area_um2,64024
+timer_wheel-15,die_area_um2,64166.6
+timer_wheel-15,excepted_endpoints,12
+timer_wheel-15,exceptions,14
+timer_wheel-15,hold_slack_ns,0.01326
+timer_wheel-15,max_delays_ns,5.625
+timer_wheel-15,period_ns,1.111
+timer_wheel-15,power_mw,51.3611
+timer_wheel-15,setup_slack_ns,0.033369
+timer_wheel-15,synth_cells,66056
+timer_wheel-15,timed_endpoints,57270
+timer_wheel-15,wire_length_um,687798
+timer_wheel-15-800,bench_cascade_per_kcycle,490
+timer_wheel-15-800,bench_cmd_per_kcycle,560
+timer_wheel-15-800,bench_cycles,46189
+timer_wheel-15-800,bench_first_event_cycles,9
+timer_wheel-15-800,bench_moved_per_kcycle,520
+timer_wheel-15-800,bench_one_bank_arm_per_kcycle,338
+timer_wheel-15-800,bench_one_bank_moved_per_kcycle,334
+timer_wheel-15-800,bench_one_level_arm_per_kcycle,501
+timer_wheel-15-800,bench_r4_cmd_wait_max_cycles,21
+timer_wheel-15-800,bench_r7_slot_after_cascade_cycles,520
+timer_wheel-15-800,bench_rearm_per_kcycle,56
+timer_wheel-15-800,bench_slot256_cycles,519
+timer_wheel-15-800,cell_area_um2,12906.1
+timer_wheel-15-800,core_area_um2,64024
+timer_wheel-15-800,die_area_um2,64166.6
+timer_wheel-15-800,excepted_endpoints,12
+timer_wheel-15-800,exceptions,14
+timer_wheel-15-800,hold_slack_ns,0.01326
+timer_wheel-15-800,max_delays_ns,5.625
+timer_wheel-15-800,period_ns,1.25
+timer_wheel-15-800,power_mw,45.815
+timer_wheel-15-800,setup_slack_ns,0.120022
+timer_wheel-15-800,synth_cells,66056
+timer_wheel-15-800,timed_endpoints,57270
+timer_wheel-15-800,wire_length_um,687798
 timer_wheel-900,bench_cascade_per_kcycle,490
 timer_wheel-900,bench_cmd_per_kcycle,566
 timer_wheel-900,bench_cycles,44287
