@@ -12,9 +12,11 @@ give what a top level needs to place, power, clock, reset and test it. Port
 behaviour is specified in the *Denebola-TW interface datasheet*, and the
 internal structure in the *Denebola-TW design plan*.
 
-Each figure comes from run s10, the whole sign-off of release 1.0, either
-from the sign-off itself or measured in the router on the final database
-of that run.
+Sections 1 to 8 give release 1.0, and each figure there comes from run s10,
+the whole sign-off of release 1.0, either from the sign-off itself or
+measured in the router on the final database of that run. Sections 9 to 13
+give what each later release changes for a top; release 1.5 (section 13)
+is the one that a top takes at 800 MHz and at 900 MHz.
 
 1. Outline
 ==========
@@ -466,7 +468,7 @@ cycles as at 800 MHz.
 
 Release 1.4 is the 900 MHz grade with the rule on writes to ``NOW``
 enforced by the block, as a metal-only ECO on the 1.4 base (runs x2 and x3,
-not yet signed off by a whole run). ``make g900s-handoff`` writes the base's
+not signed off by a whole run). ``make g900s-handoff`` writes the base's
 views to ``build/g900s/handoff`` and ``make g900m-handoff`` those of 1.4 to
 ``build/g900m/handoff``, read back as in section 7, each with its abstract
 equal to that of 1.0 in outline, notch, pins and straps. The clock tree of
@@ -512,3 +514,57 @@ armed sees no change. Firmware that retries a refused write must allow for
 a cancelled timer, which holds the wheel until its due tick, and can clear
 the wheel with a core reset. A later metal-only fix of the taped-out base
 takes the spares that 1.4 left (1,357 of 1,424 logic and flop spares).
+
+13. Release 1.5
+===============
+
+Release 1.5 is the function of 1.4 with six repairs, laid out anew with the
+spare groups of the 1.4 base, and one layout serves a top at 900 MHz and at
+800 MHz (run s25, signed off at both). ``make r15-handoff`` writes its
+views to ``build/r15/handoff``, read back as in section 7, with the SDC of
+both modes at the 900 MHz grade's clocks; a top at 800 MHz times the same
+netlist, SPEF and Liberty views with the block's 800 MHz constraints
+(``constraints/func.sdc`` and ``constraints/shift.sdc``). The abstract equals
+that of 1.0 in outline, notch, pins and straps, and the sign-off holds the
+ports, pins, pin order and outline to the routed layout of 1.0. The table
+gives what differs for a top from the 1.4 base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.4 base (x2)
+     - 1.5 (s25)
+   * - Function
+     - 1.1, every write to ``NOW`` taken
+     - 1.4's ``NOW`` rule in RTL, and the repairs of the release notes,
+       section 6.1
+   * - Grades signed off
+     - 900 MHz
+     - 900 MHz and 800 MHz
+   * - Worst setup and hold slack inside the block, sign-off
+     - +50.6 ps, +14.0 ps
+     - +33.4 ps, +13.3 ps at 900 MHz; +120.0 ps, +13.3 ps at 800 MHz
+   * - ``clk`` latency at SS, earliest to latest, derated
+     - 290.0 to 383.6 ps
+     - 294.9 to 392.3 ps
+   * - ``axi_clk`` latency at SS, earliest to latest, derated
+     - 193.3 to 241.7 ps
+     - 214.5 to 261.6 ps
+   * - Scan chains 0 to 6 (``clk``)
+     - 1,975 or 1,976 flops each
+     - 1,977 or 1,978 flops each, spare flops included
+   * - Power, sustained mix
+     - 51.5 mW
+     - 51.4 mW at 900 MHz, 45.8 mW at 800 MHz
+   * - Static IR drop, VDD and VSS
+     - 1.68%, 1.24%
+     - 1.60%, 1.05% at 900 MHz; 1.42%, 0.94% at 800 MHz
+
+The clock tree and the chain order are those of the new layout, so a top
+balances against the 1.5 views and generates its test patterns from the 1.5
+netlist, with the 89 spare flops in the core chains as in the 1.4 base. The
+1,602 spare cells are free for a later metal-only fix. ``cmd_ready`` is low
+in the cycle in which a write to ``NOW`` is decided, as in 1.4, and a write
+to ``NOW`` is refused while a timer is held (interface datasheet, section
+5).

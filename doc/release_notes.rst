@@ -6,13 +6,14 @@
 Denebola-TW release notes
 =========================
 
-``timer_wheel`` is built from one repository in five releases, all on the
+``timer_wheel`` is built from one repository in six releases, all on the
 outline, pins and supply straps of release 1.0. Releases 1.0 to 1.2 are
-timed at 800 MHz (``clk`` 1.25 ns, ``axi_clk`` 2.5 ns) and releases 1.3 and
-1.4 at 900 MHz (``clk`` 1.111 ns, ``axi_clk`` 2.222 ns). The targets of every
-release and the sign-off's figures against them stand in the README
-(*Denebola-TW timer wheel slice*, section Targets). The table lists the
-releases.
+timed at 800 MHz (``clk`` 1.25 ns, ``axi_clk`` 2.5 ns), releases 1.3 and
+1.4 at 900 MHz (``clk`` 1.111 ns, ``axi_clk`` 2.222 ns), and the one layout
+of release 1.5 at both. The targets of release 1.5 and the sign-off's
+figures against them stand in the README (*Denebola-TW timer wheel slice*,
+section Targets), and those of the earlier releases in the sections below.
+The table lists the releases.
 
 =======  ==========================================  =============  =============  =============  =================================
 Release  Content                                     Commit         Whole run      Release check  Verdict
@@ -21,8 +22,10 @@ Release  Content                                     Commit         Whole run   
 1.1      ECO on the 1.0 layout, ``late`` bounded     6a0dd05        s17            s18            signed off
 1.2      1.1 function laid out anew, area and power  c459540        s20            s21            not signed off, cell area open
 1.3      1.1 function laid out anew at 900 MHz       73a6fd0        s22            s23            signed off
-1.4      1.3 with spares, and a metal-only ECO       ece3ca5        not yet run    not yet run    not signed off, whole run to come
+1.4      1.3 with spares, and a metal-only ECO       ece3ca5        none           x4, failed     not signed off
          that refuses writes to ``NOW``
+1.5      1.4 with six repairs, laid out anew, at     76eafeb        s25            s26, s27       signed off at 900 and 800 MHz
+         900 and 800 MHz
 =======  ==========================================  =============  =============  =============  =================================
 
 1. Release 1.0
@@ -72,8 +75,8 @@ Coverage                98.9% of lines and 97.8% of branches
 1.2 Hand-off views and documents
 --------------------------------
 
-The hand-off views come from ``make handoff``, which ``make signoff`` runs
-at its end, into ``build/handoff``. They are the merged GDS, the final
+The hand-off views come from ``make handoff``, which ``make signoff`` ran
+for release 1.0 up to release 1.4, into ``build/handoff``. They are the merged GDS, the final
 netlist, the LEF abstract with the notch free, Liberty at SS, TT and FF, the
 SPEF and the SDC of ``func`` and ``shift``, with a checksum manifest. Each
 view is read back there once, as a top would read it.
@@ -701,9 +704,8 @@ Sign-off                   ``make g900s-signoff``                              `
 5.2 Sign-off
 ------------
 
-Neither layout is signed off yet. The whole ``make signoff`` of all six
-layouts with ``--record`` and the release check of 1.4 are still to run.
-Run x2 signed off the base and run x3 release 1.4, one at a time, on the
+Neither layout is signed off. No whole ``make signoff`` of all six layouts
+ran, and release 1.5 took the place of 1.4 before one did. Run x2 signed off the base and run x3 release 1.4, one at a time, on the
 files of commit ece3ca5; the base rebuilt at 8 threads from commit dcb186e
 and 1.4 rebuilt on it at 4 threads from commit 3275c54, in a clean clone,
 gave the same final DEFs (sha256 6b0ebb11... and 4fb1d636...). Run x2 passed 29 checks and
@@ -840,9 +842,11 @@ test-g900m-bench``).
 5.5 Open and weak items
 -----------------------
 
-* The whole ``make signoff`` of all six layouts with ``--record`` and the
-  release check of 1.4 have not run; until then neither 1.4 layout is signed
-  off, and the record check of each fails.
+* No whole ``make signoff`` of all six layouts with ``--record`` and no
+  release check of 1.4 passing ran, so neither 1.4 layout is signed off, and
+  the record check of each fails. Release 1.5 replaces 1.4 at 900 MHz.
+* Releases 1.0 to 1.4 keep the five faults that release 1.5 repairs
+  (section 6.1).
 * The sign-off's equivalence leaves two next states of 1.4 undecided, as
   above; the tool row and its own stand-in are listed in ``signoff/pending``.
 * A cancelled timer holds the wheel until its due tick, so firmware that
@@ -876,3 +880,177 @@ test-g900m-bench``).
   against the rule by the sign-off's rtl check and the cone proofs, and
   against the RTL by the sign-off's equivalence up to the two points above.
 
+
+6. Release 1.5
+==============
+
+6.1 The release
+---------------
+
+Release 1.5 is the function of release 1.4 with six faults of the RTL
+repaired (``eco/repair.patch``, applied after the 1.1 and 1.4 patches),
+synthesized as for 1.3 and laid out anew by the stages, settings and spare
+groups of the 1.4 base (``flow/r15``). Its one layout is signed off at the
+900 MHz grade (``signoff/timer_wheel_15.toml``) and at the 800 MHz grade
+(``signoff/timer_wheel_15_800.toml``), which differ only in their clocks,
+constraints and limits files, so a top at either clock takes it. Both
+configurations hold the layout to the ports, pins, pin order and outline of
+the routed layout of 1.0 (``[frozen]``), and ``make r15-handoff`` compares
+its abstract with that of 1.0. The 1.5 bench (``eco/repair_bench.patch``,
+after the 1.4 bench patch) adds a test of each repair and runs the workload
+on the sustained mix as the datasheet defines it (section 7). The table
+gives each repair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Fault in 1.0 to 1.4, or item
+     - Repair
+     - Test
+   * - A link or context read was served around a queued write to its word
+       (bank arbiter), so events could leave twice, early or never
+     - The offset of a queue entry from the read pointer is formed modulo
+       4, so every queued entry counts as pending
+     - ``stale_read``: 16 rounds of 2,000 preloaded timers under three arms
+       to one cancel in every cycle and a core reset in mid-traffic
+   * - An arm placed again while ``P`` wraps at 2^32 was placed 2^32 ticks
+       away (both inserters)
+     - The move of ``P`` is taken in 32 bits before it is widened
+     - ``wrap_arm``: an arm of delay 1 at each edge from *s*\ -8 to *s*\ +4
+       around the tick that wraps ``now``
+   * - Arms in every cycle on one level held a cascade insert to that level
+       off (bucket lock)
+     - A cascade insert that has asked 15 cycles reserves its level against
+       the command unit (design plan, section 3.1)
+     - ``cascade_share``: four timers of one level-1 slot under level-0 arms
+       in every cycle
+   * - An AXI write whose valids fell in an AXI reset after the readies
+       rose still landed
+     - The slave takes a request only while its valids are still high
+     - ``axi_abandon``: 8 writes cut by the AXI reset
+   * - Two parity errors found in one cycle counted once
+     - ``CNT_PARITY`` adds every error found in the cycle
+     - ``parity_count``: a link and a context error of one expiry on each
+       bank
+   * - The command rate of the sustained mix, held to 500 per 1,000 cycles
+     - No change: the mix as the datasheet defines it gives 562 commands on
+       the RTL of 1.4 and 560 on 1.5 in the bench, and figures under 500
+       came only from mixes whose idle pool ran dry
+     - the workload run (sign-off goal ``bench_cmd_per_kcycle``)
+
+Every other size cast of an arithmetic expression in the RTL was read and
+wraps in the width that it is meant to. On the RTL of 1.4 the runs that hold
+the first five tests fail and every other run passes (``make
+test-r15-bench``, listed in ``tests/cases/repair/expect.txt``).
+
+6.2 Sign-off
+------------
+
+Run s25, the whole ``make signoff`` of commit 76eafeb with ``--record`` on
+a clean clone at 8 threads, ended in SIGNOFF PASS for both configurations,
+28 checks passed each (``frozen`` 4 of 4 against the routed layout of 1.0),
+with every own check passing. Run s24 on commit ea8b339, before the
+``frozen`` tables and the abstract comparison were added, had given the same
+final DEF (sha256 32f6ef58...) and the same figures. The table gives the
+figures of both grades beside those of the 1.4 base (x2).
+
+==============================  ====================  ==========================  ==========================  ==========================
+Figure                          Limit or goal         1.4 base (x2)               1.5 at 900 MHz (s25)        1.5 at 800 MHz (s25)
+==============================  ====================  ==========================  ==========================  ==========================
+Worst setup slack               >= 0                  +50.6 ps                    +33.4 ps                    +120.0 ps
+Worst hold slack                >= 0                  +14.0 ps                    +13.3 ps                    +13.3 ps
+Worst data transition           100 ps                88.2 ps                     91.5 ps                     91.5 ps
+Power, sustained mix            900 MHz <= 53.0 mW    51.5 mW                     51.4 mW                     45.8 mW
+Static IR drop, VDD and VSS     <= 2% per rail        1.68%, 1.24%                1.60%, 1.05%                1.42%, 0.94%
+Cell area                       (figure)              12,944 um2                  12,906 um2                  12,906 um2
+Synthesized cells               <= 100,000            66,404                      66,056                      66,056
+Placed cells                    (figure)              92,573                      92,192                      92,192
+DRC, LVS                        as a stock block      0 markers, passed           0 markers, passed           0 markers, passed
+Mutants, all and control        85%, 70%              27 of 30, 17 of 20          27 of 30, 17 of 20          27 of 30, 17 of 20
+Coverage, lines and branches    90%                   98.9%, 97.8%                98.7%, 97.5%                98.7%, 97.5%
+Bench goals                     cycles as at 800 MHz  566, 587, 519, 9            560, 520, 519, 9            560, 520, 519, 9
+==============================  ====================  ==========================  ==========================  ==========================
+
+The bench goals are the commands and moves per 1,000 cycles of the workload
+run, the last event of a 256-timer slot and the first event of a tick; the
+1.4 base ran the old workload mix, 1.5 the sustained mix of the datasheet.
+The release checks on the build of s25, ``signoff run signoff/timer_wheel_15.toml
+--release`` (run s26, 24.3 minutes) and the same for
+``signoff/timer_wheel_15_800.toml`` (run s27, 24.0 minutes), each ended in
+SIGNOFF PASS with 29 checks passed and nothing open, the record 27 of 27.
+
+6.3 Checks of the project
+-------------------------
+
+Every own check passed on the layout of s25: trunk layers (596 nets on M6
+and M7), clock slew at every tree pin of each corner and mode (45.1 ps
+worst, SS), the floorplan check with its spare items (placed utilization
+58.23% of the die's L, SLVT 11.3% of cells, 1,602 spares in 89 groups within
+17.68 um of every row site) and its eight failure cases, the cell census,
+the hand-off read-back with the abstract equal to that of 1.0 in outline,
+notch, 288 pins and straps, the bench with its RTL probes (12 runs) and the
+reset X check, the 1.5 bench on the RTL of 1.4, and the scan shift through 8
+chains (7 x 1,977 to 1,978 flops and 91). Power by group at TT on the 900 MHz
+sign-off's instance tables gives 12.73 mW for the standard cells (clock
+network 4.15, registers 4.23, logic 4.35, of which setup repair 1.26 and
+slew and load repair 1.29) and 20.63 mW for the memories' own power.
+
+The path classes of s25 at 900 MHz give setup at SS from +32.3 ps and hold
+at FF from +13.3 ps (``command_pick`` and ``arbiter``). The worst setup path
+runs from the cascade unit's pick register through the bucket lock's grants
+into the cascade inserter's lock register (class ``other``). The
+bucket-lock repair puts one more term, a register, on that grant; trial y1,
+without it, closed at +42.9 ps in the sign-off against +33.4 ps. The next
+classes are ``axi_to_clk`` (+40.1 ps), ``expiry`` (+43.5 ps) and
+``command_pick`` (+48.9 ps).
+
+6.4 Mutant survivors
+--------------------
+
+The sign-off's draw on the 1.5 RTL leaves the survivors of 1.4 (section
+1.4), within its bars: 5, 8 (the 1.4 draw's 9, the AXI write strobe taken in
+every cycle) and 27 over all modules, and 91, 100 and 106 over control
+logic, each with the reason given there. The figures in those reasons come
+from the workload mix of 1.4. Two mutants of the draw fall on repaired
+logic, the queue offset of the bank arbiter (36) and the counters of the
+register file (9), and both are caught.
+
+6.5 Open and weak items
+-----------------------
+
+* The workload test of the command rate passes on the RTL of 1.4 as well
+  (562 commands per 1,000 cycles), so it shows no failure before the
+  repairs. A second, separate scratch bench measured 560 to 566 over ten
+  seeds on that RTL, and both benches fell under 500 only when their idle
+  pool ran dry.
+* ``stale_read`` fails on the RTL of 1.4 at one stale read that seed 1 meets
+  in its first rounds, so it stays first in its entry of the bench. A scratch
+  probe counted about one stale read in 150,000 to 300,000 cycles of that
+  traffic, and other seeds fail on the RTL of 1.4 in 7 of 16 tries.
+* A command can wait behind the expiry stage for up to one cycle per timer
+  that the walker and the cascade unit hand on, about 4,100 cycles with no
+  deferral and more with deferrals and drains (datasheet, section 3.1), and a
+  cancel is judged by its edge after that wait (section 3.3). The expiry
+  stage serves the command path last, and this release does not change it.
+* Under arms in every cycle on one level, a cascade insert to that level is
+  granted once in 18 cycles, so a rolled-over list of 256 timers takes about
+  4,600 cycles and its timers can leave up to 4 ticks late (datasheet,
+  section 4.1), also at a level-2 rollover behind the level-2 list. The
+  ``cascade_share`` run covers four timers; the full slot was measured in a
+  scratch run only.
+* A real error in a link word is reported (``ERROR``, ``CNT_PARITY``) but not
+  recovered from: the list is walked as read, so it can repeat events or end
+  a walk early.
+* Plan and datasheet figures that rest on scratch runs alone: the count of
+  the cascade wait after a re-placement, the drain read of a parity
+  injection, the AXI reset by edge and the command wait with deferrals.
+* The bench keeps ``POSITION`` readings across a core reset, so a later check
+  can judge a timer against a reading from before the reset; no delivered run
+  meets it.
+* The sign-off's RTL check compares 157 of 41,872 compare points on random cycles
+  (``count_pulse[10]``, ``ctx_error_pulse``, ``parity_pulse`` and others),
+  and its lock check is not applicable in a clone without the lock folder.
+* Power and IR drop are estimates (typical-only memory views, ideal M9
+  straps), and the Liberty views' clock-to-output arcs carry none of the
+  block's derates.

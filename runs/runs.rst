@@ -467,6 +467,56 @@ overflow and the router's DRC count.
      - 0
      - 92,573
      - 12,944
+   * - y1
+     - ec9b5f8, 1.5 trial
+     - 1.5 flow with four repairs and the 1.4 bench, sign-off at 900 MHz alone (FAIL on record only)
+     - +42.9
+     - 0.0
+     - +11.7
+     - 0
+     - 0
+     - 89,938
+     - 12,700
+   * - s24
+     - ea8b339, 1.5
+     - whole sign-off of 1.5 at 900 and 800 MHz with ``--record``, before the ``frozen`` tables
+     - 900: +33.4; 800: +120.0
+     - 0.0
+     - +13.3
+     - 0
+     - 0
+     - 92,192
+     - 12,906
+   * - s25
+     - 76eafeb, 1.5
+     - whole sign-off of 1.5 at 900 and 800 MHz with ``--record``
+     - 900: +33.4; 800: +120.0
+     - 0.0
+     - +13.3
+     - 0
+     - 0
+     - 92,192
+     - 12,906
+   * - s26
+     - 76eafeb, 1.5
+     - 1.5 release check at 900 MHz on the build of s25
+     - +33.4
+     - 0.0
+     - +13.3
+     - 0
+     - 0
+     - 92,192
+     - 12,906
+   * - s27
+     - 76eafeb, 1.5
+     - 1.5 release check at 800 MHz on the build of s25
+     - +120.0
+     - 0.0
+     - +13.3
+     - 0
+     - 0
+     - 92,192
+     - 12,906
 
 Runs b04 and b07 are trial builds of the back end on RTL that was still
 changing; their timing is the router's own extraction at SS. Run s01 is the
@@ -535,3 +585,8 @@ Trials m1 to m5 ran the release 1.4 metal-only ECO on a trial build of the
 (``m1_m5_eco_1_4_trials.rst``). Runs x2 and x3 are the sign-offs of the 1.4
 base and of release 1.4, each run alone and not recorded, and run x4 a
 first release check of 1.4 on the build of x3 (``x2_x3_release_1_4.rst``).
+Trial y1 ran the 1.5 flow with four of its six repairs and the 1.4 bench,
+judged by its sign-off at 900 MHz alone. Runs s24 and s25 are whole ``make
+signoff`` runs of release 1.5, which sign off its one layout at 900 and at
+800 MHz; s25 added the ``frozen`` tables against 1.0 and gave the same
+layout as s24. Runs s26 and s27 are the release checks of both configurations on the build of s25 (``y1_s25_release_1_5.rst``).
