@@ -61,11 +61,12 @@ picture:   $(FLOW_DIR)/place.png
 # Content stamps
 # ============================================================================
 # A stage runs again when the checksum of its inputs changes, not their
-# dates: the stamp is rewritten only when the sums differ.
+# dates: the stamp is rewritten only when the sums differ. The sums go to a
+# file of the shell's own, since the CI lanes check one stamp side by side.
 define stamp
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(filter-out FORCE,$^) > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 endef
 
 define timed
