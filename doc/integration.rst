@@ -518,7 +518,7 @@ takes the spares that 1.4 left (1,357 of 1,424 logic and flop spares).
 13. Release 1.5
 ===============
 
-Release 1.5 is the function of 1.4 with six repairs, laid out anew with the
+Release 1.5 is the function of 1.4 with five repairs, laid out anew with the
 spare groups of the 1.4 base, and one layout serves a top at 900 MHz and at
 800 MHz (run s25, signed off at both). ``make r15-handoff`` writes its
 views to ``build/r15/handoff``, read back as in section 7, with the SDC of

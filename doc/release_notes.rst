@@ -24,7 +24,7 @@ Release  Content                                     Commit         Whole run   
 1.3      1.1 function laid out anew at 900 MHz       73a6fd0        s22            s23            signed off
 1.4      1.3 with spares, and a metal-only ECO       ece3ca5        none           x4, failed     not signed off
          that refuses writes to ``NOW``
-1.5      1.4 with six repairs, laid out anew, at     76eafeb        s25            s26, s27       signed off at 900 and 800 MHz
+1.5      1.4 with five repairs, laid out anew, at    76eafeb        s25            s26, s27       signed off at 900 and 800 MHz
          900 and 800 MHz
 =======  ==========================================  =============  =============  =============  =================================
 
@@ -887,7 +887,7 @@ test-g900m-bench``).
 6.1 The release
 ---------------
 
-Release 1.5 is the function of release 1.4 with six faults of the RTL
+Release 1.5 is the function of release 1.4 with five faults of the RTL
 repaired (``eco/repair.patch``, applied after the 1.1 and 1.4 patches),
 synthesized as for 1.3 and laid out anew by the stages, settings and spare
 groups of the 1.4 base (``flow/r15``). Its one layout is signed off at the

@@ -6,7 +6,7 @@
 Runs y1 to s27: release 1.5
 =============================================
 
-Release 1.5 is the RTL of 1.4 with six repairs (``eco/repair.patch``), laid
+Release 1.5 is the RTL of 1.4 with five repairs (``eco/repair.patch``), laid
 out anew by the stages, settings and spare groups of the 1.4 base
 (``flow/r15``) and signed off at 900 MHz (``timer_wheel-15``) and at 800 MHz
 (``timer_wheel-15-800``) on one layout. Every run used 8 threads.
@@ -34,7 +34,7 @@ design checks had passed.
 ================
 
 Run s24 is ``CI= make signoff THREADS=8 SIGNOFF_ARGS=--record`` on a clean
-clone of commit ea8b339, with all six repairs and the 1.5 bench. It took
+clone of commit ea8b339, with all five repairs and the 1.5 bench. It took
 52.7 minutes and exited 0::
 
     SIGNOFF PASS timer_wheel-15: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
