@@ -848,7 +848,8 @@ test-g900m-bench``).
 * Releases 1.0 to 1.4 keep the five faults that release 1.5 repairs
   (section 6.1).
 * The sign-off's equivalence leaves two next states of 1.4 undecided, as
-  above; the tool row and its own stand-in are listed in ``signoff/pending``.
+  above, also in run x5 on the layouts rebuilt from commit 96a7c1b; the tool
+  row and its own stand-in are listed in ``signoff/pending``.
 * A cancelled timer holds the wheel until its due tick, so firmware that
   keeps the 1.3 rule can be refused for up to about 72 minutes; the
   datasheet gives the bound and the core reset as the remedy.

@@ -104,3 +104,18 @@ The release check of 1.4 on a recorded whole run and the record rows of
 both configurations wait for the whole ``make signoff``. The power of the 1.4 layout by group was not
 measured; the base's groups stand for it, since the ECO adds 0.04 mW by the
 sign-off's figures.
+
+Retry x5
+========
+
+Run x5 tried the tool row again: the base and the 1.4 ECO rebuilt in a
+clean clone of commit 96a7c1b at 8 threads gave the final DEFs of x2 and x3
+(sha256 6b0ebb11... and 4fb1d636...), and ``signoff run
+signoff/timer_wheel_900m.toml --only equiv`` (55 s) left the same two next
+states undecided::
+
+    OPEN  equiv        5 of 6 items passed, 55 s
+            error registers: 2 of 13892 registers' next states are undecided: count_pulse[10], ctx_error_pulse
+
+The row stays in ``signoff/pending``. Release 1.5 synthesizes the parity
+count afresh, and its equivalence passes (runs s24 and s25).
