@@ -673,8 +673,10 @@ sections 3 to 7 of the interface datasheet, were reviewed apart from their
 writing, from the requirements, the design plan and the datasheet alone. The
 cases were worked from the documents' own figures, and small scripted models
 of the lock arbitration, the command order and the sustained mix checked
-them. The table gives each finding as it was raised, with the outcome in
-the plan and the datasheet. No RTL changed for any of them.
+them. The review was made once the repairs had been written and tested, so
+its findings changed the documents only. The table gives each finding as it
+was raised, with the outcome in the plan and the datasheet. No RTL changed
+for any of them.
 
 .. list-table::
    :header-rows: 1
