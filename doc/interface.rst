@@ -464,13 +464,17 @@ Arm             delay uniform on 1 to 255 (58%), 256 to 1,755 (40%) or
 Cancel target   up to 8 tries, each of a random arm taken and not tried
                 before, whose timer is taken if that arm is still its latest,
                 has given no event and is due at least 40 ticks after ``now``
+Samples         ``CNT_DROPPED``, ``POSITION`` and ``STATUS`` read in turn,
+                then a wait of 60 cycles, so that a sample is taken every 90
+                to 110 cycles and at every phase of the tick. A sample is
+                idle when ``STATUS[1:0]`` = 0 (``MOVER_BUSY`` and
+                ``LAGGING`` both low).
 Pool            a timer returns to the end of the pool when its event is
-                sampled, and a cancelled timer once it is known dropped.
-                ``CNT_DROPPED`` and ``POSITION`` are read about every 100
-                cycles, and the cancelled timers due by ``POSITION`` return
-                when ``CNT_DROPPED`` equals their number. A cancelled timer
-                also returns 5,000 cycles after the synchronized tick at
-                which it is due.
+                sampled, and a cancelled timer once it is known dropped. At
+                a sample at which ``CNT_DROPPED`` equals the number of
+                cancelled timers due by ``POSITION``, those timers return. A
+                cancelled timer also returns 5,000 cycles after the
+                synchronized tick at which it is due.
 Scheduler       32 entries per queue, each freed 2 to 12 cycles (uniform)
                 after its event, one credit per queue and cycle returned for
                 each freed entry, ``crd_link_up`` high
@@ -481,10 +485,12 @@ Window          opens at the first sample 12,000 cycles or more after the
 
 In the window the testbench checks that a command is offered in every cycle,
 that the pool never runs empty, that arms fall on levels 0 to 2, that at
-most a third of the moves are cascades and that the mover is idle in at most
-2% of its status samples. It measures the figures below on that mix. A
-deferred timer counts twice in ``moved_per_kcycle``, at its deferral and
-when it is staged.
+most a third of the moves are cascades and that at most 4% of the samples
+are idle. The idle bound checks that the mix keeps the mover at work. It is
+not a requirement on the block, because the mover can run out of work for a
+moment between two ticks. The testbench measures the figures below on that
+mix. A deferred timer counts twice in ``moved_per_kcycle``, at its deferral
+and when it is staged.
 
 =============================  ========  ===============================================
 Figure                         Goal      Definition

@@ -906,7 +906,7 @@ gives each repair.
    :header-rows: 1
    :widths: 30 40 30
 
-   * - Fault in 1.0 to 1.4, or item
+   * - Fault in 1.0 to 1.4
      - Repair
      - Test
    * - A link or context read was served around a queued write to its word
@@ -934,16 +934,11 @@ gives each repair.
      - ``CNT_PARITY`` adds every error found in the cycle
      - ``parity_count``: a link and a context error of one expiry on each
        bank
-   * - The command rate of the sustained mix, held to 500 per 1,000 cycles
-     - No change: the mix as the datasheet defines it gives 562 commands on
-       the RTL of 1.4 and 560 on 1.5 in the bench, and figures under 500
-       came only from mixes whose idle pool ran dry
-     - the workload run (sign-off goal ``bench_cmd_per_kcycle``)
 
 Every other size cast of an arithmetic expression in the RTL was read and
 wraps in the width that it is meant to. On the RTL of 1.4 the runs that hold
-the first five tests fail and every other run passes (``make
-test-r15-bench``, listed in ``tests/cases/repair/expect.txt``).
+these five tests fail and every other run passes (``make test-r15-bench``,
+listed in ``tests/cases/repair/expect.txt``).
 
 6.2 Sign-off
 ------------
@@ -1020,11 +1015,6 @@ register file (9), and both are caught.
 6.5 Open and weak items
 -----------------------
 
-* The workload test of the command rate passes on the RTL of 1.4 as well
-  (562 commands per 1,000 cycles), so it shows no failure before the
-  repairs. A second, separate scratch bench measured 560 to 566 over ten
-  seeds on that RTL, and both benches fell under 500 only when their idle
-  pool ran dry.
 * ``stale_read`` fails on the RTL of 1.4 at one stale read that seed 1 meets
   in its first rounds, so it stays first in its entry of the bench. A scratch
   probe counted about one stale read in 150,000 to 300,000 cycles of that
