@@ -172,14 +172,15 @@ clean-flow:
 # run side by side at CI_THREADS threads each, so that CI ends within about
 # 20 minutes on an idle machine:
 #   RTL and bench   the sign-off's lock, design, bench, coverage and mutant
-#                   checks for 1.5, the bench with its RTL probes, the reset X
-#                   check and the failure cases of these checks, and the
-#                   repair tests failing on the RTL of 1.4
-#   1.5 layout      the flow through placement, spares included, with its log
+#                   checks for 1.6, the bench with its RTL probes, the reset X
+#                   check and the failure cases of these checks, the command
+#                   wait test failing on the RTL of 1.5, and the repair tests
+#                   of 1.5 failing on the RTL of 1.4
+#   1.6 layout      the flow through placement, spares included, with its log
 #                   scan, floorplan check and early sign-off, the equivalence
 #                   of the placed netlist with the RTL, the scan shift, and the
 #                   failure cases of the floorplan and scan checks
-# The layouts and ECOs of 1.0 to 1.4 are outside CI and make signoff.
+# The layouts and ECOs of 1.0 to 1.5 are outside CI and make signoff.
 -include checks/checks.mk
 
 .PHONY: ci ci-bench ci-lane-rtl ci-lane-layout
@@ -190,16 +191,16 @@ ci-bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants
 
 ci-lane-rtl:
-	$(MAKE) -j1 ci-r15-bench r15-bench test-r15-bench
-	$(R15_BENCH_MAKE) -j1 test-probe-bench test-xprop
+	$(MAKE) -j1 ci-r16-bench r16-bench test-r16-bench test-r15-bench
+	$(R16_BENCH_MAKE) -j1 test-probe-bench test-xprop
 
 ci-lane-layout:
-	$(MAKE) -j1 ci-r15
-	$(R15_MAKE) -j1 scan-shift test-scan-shift
+	$(MAKE) -j1 ci-r16
+	$(R16_MAKE) -j1 scan-shift test-scan-shift
 
 # The patched sources are made once, ahead of the lanes that read them
 ci:
-	$(MAKE) r15-src
+	$(MAKE) r15-src r16-src
 	$(MAKE) -j2 --output-sync=recurse THREADS=$(CI_THREADS) ci-lane-rtl ci-lane-layout
 
 # ============================================================================
@@ -464,13 +465,13 @@ timing-summary: $(SUMMARY_FIGURES) flow/timing_summary.py
 # ============================================================================
 # Sign-off
 # ============================================================================
-# Every stage of release 1.5 from a clean tree to the GDS and the views,
+# Every stage of release 1.6 from a clean tree to the GDS and the views,
 # then its sign-off at 900 MHz with the project's own checks, the hand-off
 # views with their read-back and the bench, then its sign-off at 800 MHz
-# (flow/r15/r15.mk). SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# (flow/r16/r16.mk). SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
 signoff:
-	$(MAKE) r15-signoff
+	$(MAKE) r16-signoff
 
 FLOORPLAN_DEF ?= $(FLOW_DIR)/pdn.def
 check-floorplan-final: $(FLOW_DIR)/final.def $(FLOORPLAN_DEF)
@@ -502,3 +503,8 @@ include flow/g900m/g900m.mk
 # Release 1.5
 # ============================================================================
 include flow/r15/r15.mk
+
+# ============================================================================
+# Release 1.6
+# ============================================================================
+include flow/r16/r16.mk
