@@ -84,30 +84,18 @@ release 1.4, in the cycle in which a write to ``NOW`` is decided (section 5).
 Commands take effect in the order in which they were taken, and every command
 is taken within a bounded time, whatever the state of the scheduler port.
 
-A command waits longest behind arms that expire at once as they are placed
-(section 3.2). The expiry stage takes at most one timer in each cycle, the
-walker's first and then the cascade unit's, and an arm of the command path
-only in a cycle in which neither of the two has a timer for it. It keeps two
-such arms. A third holds the command path, and the commands behind it wait,
-those already taken among them. Each cycle of that wait goes to a timer that
-the walker or the cascade unit hands to the expiry stage, or to an arm ahead
-in the command path. A timer that is staged or dropped takes one cycle, and
-one that is moved to a waiting list up to two, and more while its link bank's
-write queue is full or a drain of that list is in flight. The walker and the
-cascade unit hand on each timer once when it falls due or is dropped, and a
-deferred timer again at each drain of its waiting list.
-
-While every queue has room in its FIFO, no timer is deferred, so a command
-waits at most one cycle for each of the 4,096 timers and one for each arm
-ahead of it in the command path. A simulation with 4,000 timers due at two
-neighbouring ticks 8 cycles apart, and arms of delay 1 offered throughout,
-measured a wait of 3,982 cycles, and 3,986 cycles with the scheduler
-returning no credits, so that timers were deferred. A wait in which timers
-are deferred and then drained takes up to three cycles for each timer, two at
-its deferral and one at its drain (12,288 cycles for 4,096 timers), one more
-for each drain that finds its FIFO full again, and the cycles in which a
-deferral waits for its link bank or for a drain in flight. That case was not
-measured.
+A command waits at the port while the command ahead of it in execution is
+held. The longest holds come from the mover. A re-arm pauses the mover and
+unlinks its node, and an arm that expires at once as it is placed (section
+3.2) is handed to the expiry stage, which the walker and the cascade unit
+share with the command path. The expiry stage serves the command path ahead
+of the mover when it holds two such arms, so the mover's due lists never
+hold commands for their length. Outside a core reset, an offered command
+sees ``cmd_ready`` low for at most 192 cycles before it is taken, plus one
+cycle for each write to ``NOW`` decided in that time, and for at most 96
+cycles in a stream without re-arms. Both bounds hold with timers deferred to
+waiting lists and drained, whatever the scheduler returns, and with the
+wheel lagging. They are derived in the design plan, section 4.1.
 
 3.2 Arm
 -------
@@ -171,22 +159,17 @@ its place on the wheel, marked cancelled, until the mover reaches its due tick
 ``E'`` and drops it (``CNT_DROPPED``). Until then the timer is *linked*. A
 timer that has never been armed, whose event has been staged, or whose
 cancelled place has been dropped is *idle*. An arm of a linked timer, armed or
-cancelled, is a re-arm and is counted in ``CNT_REARM``. Below, a command's
-edge is its taking edge, moved later by the cycles for which it waits behind
-held arms in the command path (section 3.1), and is the taking edge itself
-when it does not wait. The timer is judged linked when the arm takes effect,
-so an arm whose edge falls less than 256 cycles before the old arming's due
-tick may count either way. A cancel of a linked timer is counted in
-``CNT_CANCEL``, and a cancel of an idle timer has no effect and is counted in
-``CNT_CANCEL_IDLE``. A cancel, or a re-arm, of a timer whose due tick has been
-reached by the mover may come too late: the old event may then still leave.
-This is the only case in which the outcome depends on timing, and it is
-bounded as follows. A cancel or re-arm whose edge falls at least 256 ``clk``
-cycles before the synchronized tick at which ``now`` reaches ``E'`` always
-stops the old event. A cancel that is taken earlier but waits in the command
-path is judged by that later edge, not by its taking edge. Otherwise the order
-is free: the old event leaves once or not at all, and a re-arm still gives
-exactly one event for the new arming.
+cancelled, is a re-arm and is counted in ``CNT_REARM``. The timer is judged
+linked when the arm takes effect, so an arm taken less than 256 cycles before
+the old arming's due tick may count either way. A cancel of a linked timer is
+counted in ``CNT_CANCEL``, and a cancel of an idle timer has no effect and is
+counted in ``CNT_CANCEL_IDLE``. A cancel, or a re-arm, of a timer whose due
+tick has been reached by the mover may come too late: the old event may then
+still leave. This is the only case in which the outcome depends on timing, and
+it is bounded as follows. A cancel or re-arm taken at least 256 ``clk`` cycles
+before the synchronized tick at which ``now`` reaches ``E'`` always stops the
+old event. Otherwise the order is free: the old event leaves once or not at
+all, and a re-arm still gives exactly one event for the new arming.
 
 3.4 Commands on one timer
 -------------------------
@@ -384,7 +367,9 @@ The slave serves one transfer at a time. A write is taken at an edge at which
 ``axi_wready``, which the slave raises together for one cycle. A read is taken
 at an edge at which ``axi_arvalid`` and ``axi_arready`` are both high. The
 slave raises ``axi_arready`` for one cycle, and only in a cycle in which it
-raises no write readies, so a write wins over a read offered at the same time.
+raises no write readies. A write and a read offered in the same cycle are
+taken in turn: the slave takes the kind that it did not take last, and the
+write if it has taken nothing since the AXI reset.
 ``axi_bvalid`` and ``axi_rvalid`` stay high until taken. A transfer completes
 within 8 ``axi_clk`` cycles. An AXI write and a counter update on one register
 in one cycle are resolved as above.

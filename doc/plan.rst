@@ -213,6 +213,20 @@ inserter restarts with that hold, because it clears whenever the cascade
 inserter holds a level, so an insert placed again on a level that arms keep
 busy can wait 16 cycles more there.
 
+The expiry stage takes one timer a cycle from three queues of two entries,
+those of the walker, the cascade unit and the command path. The walker's
+goes first, since a walker request that finds its queue empty is served in
+the cycle it arrives (section 4.2), and the cascade unit's goes before the
+command path's. The walker and the cascade unit hand on timers in opposite
+phases, so together they can fill every cycle of the stage for as long as
+they have due timers. A full command queue whose first entry can leave
+therefore goes first, though never in two cycles running, and the command
+path is served within two cycles of filling its queue. The entry cannot
+leave only while it must be deferred and the deferral waits for its bank's
+write queue or for a drain of its waiting list that the walker has taken.
+The other queues go on in those cycles, and the walker's drain entry ends
+the wait, so the rule cannot lock the stage.
+
 3.2 Re-arm
 ----------
 
@@ -222,8 +236,17 @@ unit then unlinks the node: it reads the node, its predecessor and its
 successor as needed, rewrites them, and updates the bucket copy or the list
 register that named the head. The node is then inserted as a new arm. The
 pause lasts a few cycles and never a whole list, so a re-arm does not wait
-for the mover to finish a list. A command can still wait behind the mover's
-expiries at the expiry stage (interface datasheet, section 3.1).
+for the mover to finish a list.
+
+Commands and the mover therefore wait for each other only for a bounded
+number of cycles, whatever the length of the due lists. The command path
+waits at most a few cycles at each unit that it shares with the mover (the
+bank queues, the slot lock and the expiry stage), and at most one pause per
+re-arm, so every command is taken within the bound of the interface
+datasheet, section 3.1, while the mover drains any number of timers. The
+mover in turn gives up at most every other cycle of the expiry stage, and
+only to arms that expire at once, so the walker still hops once every 2
+cycles and the slot drain of section 4.3 is unchanged.
 
 4. Pipelines and latency
 ========================
@@ -254,6 +277,41 @@ timer's live bit there too, so that an arming which turns out to be due
 leaves no event after it was cancelled. Three arms and one cancel therefore
 take 6 cycles, and the command unit takes up to 667 commands per 1,000 cycles
 before lock and bank waits, above the 500 that the sustained mix needs.
+
+A command at the port waits for the command in the execute stage, because
+every stage ahead of it moves on when that one completes. The table gives
+the longest hold of each resource that the execute and insert stages share
+with the mover, as read from the RTL.
+
+=========================  ======  ==============================================
+Hold                       Cycles  Cause
+=========================  ======  ==============================================
+Write pair to bank queue   20      two older pairs ahead and its own, moves at
+                                   most about 6 cycles apart while a bank's
+                                   queue drains and a refused read is served
+Expiry stage entry         26      2 for the turn, and a deferral held 3 by a
+                                   drain in flight, 1 by an offer and 20 by its
+                                   write pair
+Slot lock                  4       a detach and a cascade reservation, 2 each
+Insert of an arm           55      a write pair, the slot lock, the bucket
+                                   write, one placement again (4) and an expiry
+                                   stage entry
+Pause for a re-arm         38      8 cycles of mover after the last pause and
+                                   up to 30 for the hop, the cascade pipeline
+                                   and the expiry stage to empty
+Unlink                     49      seven link accesses of about 3 cycles, a
+                                   queued write to the node (8) and a write pair
+=========================  ======  ==============================================
+
+An arm or cancel waits for the insert of the arm before it, its context
+write (5 cycles) and an expiry stage entry, 86 cycles in all. A re-arm adds
+its pause, its unlink and its arm (5), 173 cycles. The interface datasheet,
+section 3.1, rounds these up to 96 and 192 cycles. The terms are read from
+the RTL and not proven. Scratch stress runs outside the delivered testbench,
+with due lists of 600 timers and more, held credits, arms on one link bank,
+a lagging wheel and re-arms of walked timers, measured at most 12 cycles
+without re-arms and 51 with them. The testbench run ``command_wait``
+measures 5 cycles, and 4 with timers deferred.
 
 4.2 First event
 ---------------
