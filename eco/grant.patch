@@ -53,6 +53,121 @@ diff -ruN a/rtl/tw_axi_slave.sv b/rtl/tw_axi_slave.sv
      end
  
      if (state == ACCEPT) begin
+diff -ruN a/rtl/tw_bank_arbiter.sv b/rtl/tw_bank_arbiter.sv
+--- a/rtl/tw_bank_arbiter.sv
++++ b/rtl/tw_bank_arbiter.sv
+@@ -65,7 +65,6 @@
+   logic [11:0] hold_id1 [3];
+   link_word_t  hold_word0 [3];
+   link_word_t  hold_word1 [3];
+-  logic [2:0]  hold_age [3];
+   logic [2:0]  back_valid;
+   logic [2:0]  back_en0;
+   logic [2:0]  back_en1;
+@@ -73,7 +72,6 @@
+   logic [11:0] back_id1 [3];
+   link_word_t  back_word0 [3];
+   link_word_t  back_word1 [3];
+-  logic [2:0]  back_age [3];
+ 
+   // ---------------------------------------------------------------------------
+   // Bank queues, circular, so that a write taken this cycle moves only the
+@@ -289,18 +287,18 @@
+   logic [2:0] need [2];
+   logic [1:0] fits;
+ 
++  // Pairs move in the order in which they were pushed. The order queue holds
++  // the source of every pair still in a holding register, oldest first, so
++  // two pairs that write one word can never pass each other however long
++  // they wait.
++  logic [1:0] order_src [6];
++  logic [2:0] order_count;
++
+   always_comb begin
+-    logic [2:0] best_age;
+     pick     = '0;
+-    pick_any = 1'b0;
+-    best_age = '0;
+-    for (int s = 0; s < 3; s++) begin
+-      if (hold_valid[s] && (!pick_any || hold_age[s] > best_age)) begin
+-        pick     = '0;
+-        pick[s]  = 1'b1;
+-        pick_any = 1'b1;
+-        best_age = hold_age[s];
+-      end
++    pick_any = order_count != 3'd0;
++    if (pick_any) begin
++      pick[order_src[0]] = 1'b1;
+     end
+     for (int b = 0; b < 2; b++) begin
+       need[b] = '0;
+@@ -344,34 +342,49 @@
+     if (!rst_n) begin
+       hold_valid <= '0;
+       back_valid <= '0;
+-      for (int s = 0; s < 3; s++) begin
+-        hold_age[s] <= '0;
+-        back_age[s] <= '0;
+-      end
+     end else begin
+       for (int s = 0; s < 3; s++) begin
+         if (moving[s]) begin
+           hold_valid[s] <= back_valid[s] || push_any[s];
+-          hold_age[s]   <= back_valid[s] ? back_age[s] : 3'd0;
+           back_valid[s] <= back_valid[s] && push_any[s];
+-          back_age[s]   <= '0;
+         end else if (!hold_valid[s]) begin
+           hold_valid[s] <= push_any[s];
+-          hold_age[s]   <= '0;
+-        end else begin
+-          if (hold_age[s] != 3'd7) begin
+-            hold_age[s] <= hold_age[s] + 3'd1;
+-          end
+-          if (push_any[s]) begin
+-            back_valid[s] <= 1'b1;
+-            back_age[s]   <= '0;
+-          end else if (back_valid[s] && back_age[s] != 3'd7) begin
+-            back_age[s] <= back_age[s] + 3'd1;
+-          end
++        end else if (push_any[s]) begin
++          back_valid[s] <= 1'b1;
+         end
+       end
+     end
+   end
++
++  // order queue: pop the moved pair, then append this cycle's pushes
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      order_count <= '0;
++    end else begin
++      logic [1:0] next_src [6];
++      logic [2:0] next_count;
++      next_count = order_count;
++      for (int e = 0; e < 6; e++) begin
++        next_src[e] = order_src[e];
++      end
++      if (move) begin
++        for (int e = 0; e < 5; e++) begin
++          next_src[e] = order_src[e + 1];
++        end
++        next_count = next_count - 3'd1;
++      end
++      for (int s = 0; s < 3; s++) begin
++        if (push_any[s]) begin
++          next_src[next_count] = 2'(s);
++          next_count           = next_count + 3'd1;
++        end
++      end
++      order_count <= next_count;
++      for (int e = 0; e < 6; e++) begin
++        order_src[e] <= next_src[e];
++      end
++    end
++  end
+ 
+   always_ff @(posedge clk) begin
+     for (int s = 0; s < 3; s++) begin
 diff -ruN a/rtl/tw_expire.sv b/rtl/tw_expire.sv
 --- a/rtl/tw_expire.sv
 +++ b/rtl/tw_expire.sv

@@ -1,7 +1,67 @@
+diff -ruN a/tb/tw_probes.sv b/tb/tw_probes.sv
+--- a/tb/tw_probes.sv
++++ b/tb/tw_probes.sv
+@@ -42,11 +42,11 @@
+ // Probe: posted link and context writes of the bank arbiter
+ // ===========================================================================
+ 
+-// Every pair a source posts must reach the bank queues as posted, and the
+-// holding registers go oldest first. The age is counted here from the push,
+-// and a move is wrong only when another source has waited two or more cycles
+-// longer and the mover has waited under six, so that the arbiter's age
+-// saturating at 7 and its one-cycle step from the second pair never trip it.
++// Every pair a source posts must reach the bank queues as posted, and pairs
++// move in the order of their pushes, those of one cycle from source 0 up.
++// A move is wrong while another source holds a pair posted ahead of it,
++// however long both have waited, because two pairs to one link word must
++// never pass each other.
+ module tw_arbiter_probe
+   import tw_pkg::*;
+ (
+@@ -94,6 +94,7 @@
+   longint waited;
+   longint other;
+   int     found;
++  int     mover;
+ 
+   initial tw_probe_pkg::arbiter_bound = 1;
+ 
+@@ -118,13 +119,12 @@
+       // moves into the bank queues
+       for (int s = 0; s < 3; s++) begin
+         if (moving[s]) begin
+-          found = first_of(s);
+-          if (found < 0) begin
++          mover = first_of(s);
++          if (mover < 0) begin
+             tw_probe_pkg::report($sformatf("source %0d moved a pair it never posted", s));
+           end else begin
+-            head   = posted[found];
++            head   = posted[mover];
+             waited = count - head.at;
+-            posted.delete(found);
+             tw_probe_pkg::pairs_checked++;
+             if (!same_pair(head, s))
+               tw_probe_pkg::report($sformatf("source %0d pair changed in the arbiter: posted en %b%b ids %03x %03x, moved en %b%b ids %03x %03x",
+@@ -134,10 +134,12 @@
+               if (o != s && hold_valid[o] && found >= 0) begin
+                 other = count - posted[found].at;
+                 tw_probe_pkg::order_checked++;
+-                if (other >= waited + 2 && waited < 6)
+-                  tw_probe_pkg::report($sformatf("source %0d moved after %0d cycles ahead of source %0d waiting %0d", s, waited, o, other));
++                if (found < mover)
++                  tw_probe_pkg::report($sformatf("source %0d moved after %0d cycles ahead of source %0d posted earlier, waiting %0d",
++                                                 s, waited, o, other));
+               end
+             end
++            posted.delete(mover);
+           end
+         end
+       end
 diff -ruN a/tb/tw_tb.sv b/tb/tw_tb.sv
 --- a/tb/tw_tb.sv
 +++ b/tb/tw_tb.sv
-@@ -375,6 +375,22 @@
+@@ -375,6 +375,33 @@
    bit        mix_counting;
    longint    mix_levels[6];
  
@@ -21,26 +81,48 @@ diff -ruN a/tb/tw_tb.sv b/tb/tw_tb.sv
 +  longint    wait_run;
 +  longint    wait_longest;
 +
++  // write_order stream: arms of idle timers and re-arms near the walker
++  bit        order_on;
++  longint    order_first;
++  int        order_count;
++  int        order_total;
++  int        order_direction;
++  int        order_rearms[$];
++  int        order_place[int];
++  int        order_pool[$];
++  int        order_pool_at;
++
    // Arms taken while the re-arm count is tracked: the arming each one met,
    // and whether that arming was linked when the arm was taken
    bit        rt_on;
-@@ -440,6 +456,7 @@
+@@ -440,6 +467,8 @@
      // commands
      if (cmd_q.size() == 0 && gen_on) gen_command();
      if (cmd_q.size() == 0 && mix_on) gen_mix();
 +    if (cmd_q.size() == 0 && wait_on) gen_wait();
++    if (cmd_q.size() == 0 && order_on) gen_order();
      if (cmd_q.size() > 0 && cmd_q[0].earliest <= c + 1 && (cmd_offered || !chance(cmd_gap_percent))) begin
        if (!cmd_offered) cmd_offer_cycle = c;
        cmd_offered  = 1;
-@@ -1290,6 +1307,7 @@
+@@ -1290,6 +1319,8 @@
      gen_bank           = 0;
      gen_commands       = 0;
      mix_on             = 0;
 +    wait_on            = 0;
++    order_on           = 0;
      auto_tick          = 0;
      auto_tick_stop     = 0;
      watch_id           = -1;
-@@ -1733,7 +1751,7 @@
+@@ -1378,7 +1409,7 @@
+     end
+     $display("probe: level-3 lists cascaded %0d, level-3 nodes checked at the cascade's rounding %0d",
+              tw_probe_pkg::level3_lists, tw_probe_pkg::level3_checked);
+-    $display("probe: link pairs checked %0d, moves checked for oldest first %0d, command second pairs across an enable change %0d",
++    $display("probe: link pairs checked %0d, moves checked for push order %0d, command second pairs across an enable change %0d",
+              tw_probe_pkg::pairs_checked, tw_probe_pkg::order_checked, tw_probe_pkg::en0_changes_behind);
+     $display("probe: cycles with the context holding register empty %0d, %0d of them behind a full or owed queue",
+              tw_probe_pkg::ctx_checked, tw_probe_pkg::ctx_contested);
+@@ -1733,7 +1764,7 @@
      if (mix_levels[PLACE_L0] == 0 || mix_levels[PLACE_L1] == 0 || mix_levels[PLACE_L2] == 0)
        fail("bench mix: arms not spread over levels 0 to 2");
      // The mover may run dry for a moment between two ticks
@@ -49,7 +131,7 @@ diff -ruN a/tb/tw_tb.sv b/tb/tw_tb.sv
        fail($sformatf("bench mix: mover without work in %0d of %0d samples, with commands taken at %0d per 1,000 cycles",
                       idle_samples, samples, (k1 - k0) * 1000 / (c1 - c0)));
  
-@@ -4738,6 +4756,120 @@
+@@ -4738,6 +4769,120 @@
    endtask
  
    // =========================================================================
@@ -170,7 +252,7 @@ diff -ruN a/tb/tw_tb.sv b/tb/tw_tb.sv
    // Run parity_count: both injections on one arm
    // =========================================================================
  
-@@ -4773,6 +4905,203 @@
+@@ -4773,6 +4918,389 @@
    endtask
  
    // =========================================================================
@@ -189,7 +271,7 @@ diff -ruN a/tb/tw_tb.sv b/tb/tw_tb.sv
 +  // such arms fall in the last cycles before D, and they stop once they
 +  // could no longer be taken LATE_GUARD cycles ahead of D + 1.
 +  localparam int WAIT_TICK          = 800;
-+  localparam int COMMAND_WAIT_LIMIT = 96;     // longest wait of an offered command without re-arms, in cycles
++  localparam int COMMAND_WAIT_LIMIT = 128;    // longest wait of an offered command without re-arms, in cycles
 +  localparam int WAIT_HOLD_TICKS    = 2;      // ticks after D for which held queues get no credits
 +
 +  // Latest arm of the D + 1 list whose cancel is not yet taken, or -1
@@ -371,10 +453,196 @@ diff -ruN a/tb/tw_tb.sv b/tb/tw_tb.sv
 +  endtask
 +
 +  // =========================================================================
++  // Run write_order: link writes of two sources to one word
++  // =========================================================================
++
++  // Every timer sits on link bank 1. Cascaded timers wait on level 1, all
++  // due at D + ORDER_LAG + 2, and walked timers on level 0 at D. Ticks come
++  // every 8 cycles until now passes D + ORDER_LAG, so the wheel lags while
++  // the walker clears D, and they leave now at D + ORDER_LAG + 1. The cascade
++  // unit then fills the slot just ahead of now, and the re-arms of delay 1 of
++  // the stream go into that same slot. A re-arm takes a walked timer near the
++  // last event or a cascaded one, so it also unlinks nodes of that slot
++  // before the walker detaches it. A link word left with an older write than
++  // the last one shows as lost or repeated events.
++  localparam int ORDER_CASCADED = 128;
++  localparam int ORDER_WALKED   = 100;
++  localparam int ORDER_COMMANDS = 200;
++  localparam int ORDER_ARM      = 20;     // delay of the arms of idle timers
++  localparam int ORDER_LAG      = 50;     // ticks after D at 8 cycles apart
++  localparam int ORDER_DRAIN    = 10000;  // drain limit of a round, in cycles
++
++  // Pending timer to re-arm, a walked one near the last event when the walk direction is known
++  function automatic bit order_rearm_pick(output int id);
++    tw_arming a;
++    if (order_direction != 0 && evt_order.size() > 0 && order_place.exists(evt_order[evt_order.size() - 1])) begin
++      int at = order_place[evt_order[evt_order.size() - 1]];
++      for (int k = 1; k <= 6; k++) begin
++        int candidate = at + order_direction * k;
++        if (candidate < 0 || candidate >= ORDER_WALKED) break;
++        id = order_rearms[candidate];
++        a  = sb.current[id];
++        if (!reserved[id] && a != null && a.state == ARM_PENDING) return 1;
++      end
++    end
++    for (int tries = 0; tries < 32; tries++) begin
++      id = order_rearms[urange(0, order_rearms.size() - 1)];
++      a  = sb.current[id];
++      if (!reserved[id] && a != null && a.state == ARM_PENDING) return 1;
++    end
++    return 0;
++  endfunction
++
++  function automatic bit order_idle_pick(output int id);
++    for (int tries = 0; tries < order_pool.size() && tries < 64; tries++) begin
++      id = order_pool[order_pool_at];
++      order_pool_at = (order_pool_at + 1) % order_pool.size();
++      if (!reserved[id] && sb.is_idle(id)) return 1;
++    end
++    return 0;
++  endfunction
++
++  // Next command of the stream, chosen once the one before is taken
++  function automatic void gen_order();
++    longint earliest = (order_count == 0) ? order_first : 0;
++    int     id;
++    int     last = evt_order.size() - 1;
++    if (order_count == order_total) begin
++      order_on = 0;
++      return;
++    end
++
++    // walk direction from the first events of the list
++    if (order_direction == 0 && last >= 2 && order_place.exists(evt_order[last]) && order_place.exists(evt_order[last - 2]))
++      order_direction = (order_place[evt_order[last]] > order_place[evt_order[last - 2]]) ? 1 : -1;
++
++    if (order_count % 2 == 1 && order_rearm_pick(id)) begin
++      void'(push_arm(id, 32'd1, urange(0, QUEUES - 1), earliest));
++    end else begin
++      if (!order_idle_pick(id)) return;
++      void'(push_arm(id, 32'(ORDER_ARM), urange(0, QUEUES - 1), earliest));
++    end
++    order_count++;
++  endfunction
++
++  // One round from a fresh reset, with its own seed
++  task automatic write_order_round(int round, int unsigned round_seed, output int lost, output int repeated,
++                                   output longint cascades, output longint events);
++    int     carried;
++    int     at = 0;
++    int     seen = 0;
++    longint due, t, s, cascaded_base;
++
++    // restart in the clock phase of the first reset of a run
++    carried = tb_errors + sb.errors;
++    wait_until(last_planned_toggle + 12);
++    @(posedge axi_clk);
++    #(period_ns * 0.4);
++    seed = round_seed;
++    start_run();
++    tb_errors += carried;
++
++    // placement
++    scheduler_reset(12);
++    wait_cycles(60);
++    keepup = 1;
++    strict = 0;
++    due    = EPOCH + 64'h200;
++    read_counter(CNT_CASCADED, cascaded_base);
++    order_rearms.delete();
++    order_place.delete();
++    order_pool.delete();
++    order_pool_at = 0;
++    for (int i = 0; i < ORDER_CASCADED; i++)
++      void'(push_arm(bank_timer(1, at++), 32'(due + ORDER_LAG + 2 - sb.now_ext), i % QUEUES));
++    wait_commands();
++    tick_to(due - 200, 8);
++    for (int i = 0; i < ORDER_WALKED; i++) begin
++      order_place[bank_timer(1, at)] = i;
++      order_rearms.push_back(bank_timer(1, at));
++      void'(push_arm(bank_timer(1, at++), 32'(due - sb.now_ext), i % QUEUES));
++    end
++    for (int i = 0; i < ORDER_CASCADED; i++) order_rearms.push_back(bank_timer(1, i));
++    while (at < 2048) order_pool.push_back(bank_timer(1, at++));
++    wait_commands();
++    wait_cycles(PLACE_CYCLES);
++    tick_to(due - 4, 8);
++
++    // fast ticks past D + ORDER_LAG, with the stream from 6 cycles before the first
++    tick_spacing = 8;
++    for (int k = 0; k < 4; k++) t = plan_tick(cycle + 2);
++    s               = t + 2;
++    auto_tick_stop  = due + ORDER_LAG;
++    auto_tick       = 1;
++    keepup          = 0;
++    order_first     = s - 6;
++    order_count     = 0;
++    order_total     = ORDER_COMMANDS;
++    order_direction = 0;
++    order_on        = 1;
++    while (order_on || cmd_q.size() > 0 || cmd_offered) begin
++      if (auto_tick_stop != 0 && sb.now_ext >= auto_tick_stop) begin
++        tick_spacing   = 800;
++        auto_tick_stop = 0;
++      end
++      wait_cycles(1);
++    end
++    auto_tick      = 0;
++    auto_tick_stop = 0;
++
++    // drain
++    wait_until(last_planned_toggle + 4);
++    tick_spacing = 8;
++    ticks(300, 8);
++    drain(ORDER_DRAIN);
++    keepup = 1;
++    read_counter(CNT_CASCADED, cascades);
++    cascades -= cascaded_base;
++
++    // one event for every arming due
++    lost = sb.pending_due_count(sb.now_ext);
++    foreach (sb.by_cookie[c]) if (sb.by_cookie[c].state == ARM_SEEN) seen++;
++    events   = events_total;
++    repeated = int'(events_total) - seen;
++    if (lost > 0 || repeated > 0)
++      fail($sformatf("write_order: round %0d, seed %0d, %0d events lost and %0d repeated", round, round_seed, lost, repeated));
++  endtask
++
++  // A round meets the race only for some seeds, about half of them on an
++  // arbiter that lets pairs pass, so the run takes eight. +order_seed runs
++  // one round with the seed given.
++  task automatic test_write_order();
++    int unsigned round_seeds[$] = '{1, 2, 3, 4, 5, 6, 7, 8};
++    int unsigned keep_seed = seed;
++    int unsigned one_seed;
++    int          lost, repeated;
++    int          failed = 0;
++    longint      cascades, events;
++    longint      moved = 0;
++    longint      checked = 0;
++    string       seeds = "";
++
++    if ($value$plusargs("order_seed=%d", one_seed)) round_seeds = '{one_seed};
++    foreach (round_seeds[r]) begin
++      write_order_round(r, round_seeds[r], lost, repeated, cascades, events);
++      moved   += cascades;
++      checked += events;
++      if (lost > 0 || repeated > 0) begin
++        failed++;
++        seeds = {seeds, $sformatf(" %0d", round_seeds[r])};
++      end
++    end
++    seed = keep_seed;
++    $display("write_order: %0d rounds, %0d timers cascaded, %0d commands and %0d events checked, %0d rounds with lost or repeated events%s",
++             round_seeds.size(), moved, round_seeds.size() * ORDER_COMMANDS, checked, failed,
++             (failed > 0) ? {" (seeds", seeds, ")"} : "");
++  endtask
++
++  // =========================================================================
    // Run selection
    // =========================================================================
  
-@@ -5028,6 +5357,18 @@
+@@ -5028,6 +5556,18 @@
      end
    end
  
@@ -393,7 +661,7 @@ diff -ruN a/tb/tw_tb.sv b/tb/tw_tb.sv
    initial begin : run_parity_count
      int place;
      wait (run_ready);
-@@ -5038,6 +5379,18 @@
+@@ -5038,6 +5578,30 @@
        wait_cycles(20);
        run_done();
      end
@@ -406,6 +674,18 @@ diff -ruN a/tb/tw_tb.sv b/tb/tw_tb.sv
 +    if (place >= 0) begin
 +      wait (run_turn == place);
 +      test_command_wait();
++      wait_cycles(20);
++      run_done();
++    end
++  end
++
++  initial begin : run_write_order
++    int place;
++    wait (run_ready);
++    place = run_place("write_order");
++    if (place >= 0) begin
++      wait (run_turn == place);
++      test_write_order();
 +      wait_cycles(20);
 +      run_done();
 +    end

@@ -64,7 +64,7 @@
       "+test=r3",
       "+test=stale_read,r4,r6",
       "+test=r5,command_wait",
-      "+test=r7,cascade_share",
+      "+test=r7,cascade_share,write_order",
       "+test=resets,axi_abandon,axi_turns",
       "+test=edges,parity_count",
       "+test=review2",

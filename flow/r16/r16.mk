@@ -150,8 +150,9 @@ r16-bench: r16-src
 	$(R16_BENCH_MAKE) probe-bench xprop
 
 # The RTL of 1.5 keeps the faults that 1.6 mends, so the runs that hold the
-# command_wait and axi_turns tests must fail there, each on its own check,
-# and every other run must pass.
+# command_wait, write_order and axi_turns tests must fail there, each on its
+# own check, and so must the runs in which the arbiter probe finds a pair
+# moved out of its posting order. Every other run must pass.
 R16_OLD_DIR  := $(R16_DIR)/bench_1_5
 R16_OLD_RTL   = $(subst $(R16_SRC)/,$(R16_DIR)/src_1_5/,$(RTL_R16))
 RTL_R16      := $(shell python3 -c "import json; print(' '.join(json.load(open('flow/r16/design.json'))['files']))")
