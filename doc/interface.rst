@@ -88,14 +88,18 @@ A command waits at the port while the command ahead of it in execution is
 held. The longest holds come from the mover. A re-arm pauses the mover and
 unlinks its node, and an arm that expires at once as it is placed (section
 3.2) is handed to the expiry stage, which the walker and the cascade unit
-share with the command path. The expiry stage serves the command path ahead
-of the mover when it holds two such arms, so the mover's due lists never
-hold commands for their length. Outside a core reset, an offered command
-sees ``cmd_ready`` low for at most 192 cycles before it is taken, plus one
-cycle for each write to ``NOW`` decided in that time, and for at most 96
-cycles in a stream without re-arms. Both bounds hold with timers deferred to
-waiting lists and drained, whatever the scheduler returns, and with the
-wheel lagging. They are derived in the design plan, section 4.1.
+share with the command path. While the command path holds two such arms, the
+expiry stage serves it ahead of the mover in every other cycle, so the mover's
+due lists never hold commands for their length. The wait of a command is the
+number of edges at which it is offered with ``cmd_ready`` low, from the first
+such edge to its taking edge, while ``cmd_valid`` stays high. Outside a core
+reset and while ``LAGGING`` is low, it is at most 224 edges, plus one for each
+write to ``NOW`` that the AXI slave answers in that time, and at most 128
+edges when none of the eight commands taken before it arms a timer that is not
+idle (section 3.3). Both bounds hold with timers deferred to waiting lists and
+drained, whatever the scheduler returns. They are derived in the design plan,
+section 4.1. While the wheel lags, an arm is placed again at each step of
+``P`` that meets its insert, so a wait can grow with the lag.
 
 3.2 Arm
 -------
@@ -161,15 +165,16 @@ timer that has never been armed, whose event has been staged, or whose
 cancelled place has been dropped is *idle*. An arm of a linked timer, armed or
 cancelled, is a re-arm and is counted in ``CNT_REARM``. The timer is judged
 linked when the arm takes effect, so an arm taken less than 256 cycles before
-the old arming's due tick may count either way. A cancel of a linked timer is
-counted in ``CNT_CANCEL``, and a cancel of an idle timer has no effect and is
-counted in ``CNT_CANCEL_IDLE``. A cancel, or a re-arm, of a timer whose due
-tick has been reached by the mover may come too late: the old event may then
-still leave. This is the only case in which the outcome depends on timing, and
-it is bounded as follows. A cancel or re-arm taken at least 256 ``clk`` cycles
-before the synchronized tick at which ``now`` reaches ``E'`` always stops the
-old event. Otherwise the order is free: the old event leaves once or not at
-all, and a re-arm still gives exactly one event for the new arming.
+the old arming's due tick, or after it, may count either way. A cancel of a
+linked timer is counted in ``CNT_CANCEL``, and a cancel of an idle timer has
+no effect and is counted in ``CNT_CANCEL_IDLE``. A cancel, or a re-arm, of a
+timer whose due tick has been reached by the mover may come too late: the old
+event may then still leave. This is the only case in which the outcome depends
+on timing, and it is bounded as follows. A cancel or re-arm taken at least 256
+``clk`` cycles before the synchronized tick at which ``now`` reaches ``E'``
+always stops the old event. Otherwise the order is free: the old event leaves
+once or not at all, and a re-arm still gives exactly one event for the new
+arming.
 
 3.4 Commands on one timer
 -------------------------
@@ -367,12 +372,14 @@ The slave serves one transfer at a time. A write is taken at an edge at which
 ``axi_wready``, which the slave raises together for one cycle. A read is taken
 at an edge at which ``axi_arvalid`` and ``axi_arready`` are both high. The
 slave raises ``axi_arready`` for one cycle, and only in a cycle in which it
-raises no write readies. A write and a read offered in the same cycle are
-taken in turn: the slave takes the kind that it did not take last, and the
-write if it has taken nothing since the AXI reset.
-``axi_bvalid`` and ``axi_rvalid`` stay high until taken. A transfer completes
-within 8 ``axi_clk`` cycles. An AXI write and a counter update on one register
-in one cycle are resolved as above.
+raises no write readies. The slave chooses at the edge at which it leaves its
+idle state, and when ``axi_arvalid`` is high there together with both
+``axi_awvalid`` and ``axi_wvalid``, it takes the kind of transfer that it did
+not take last, and the write if it has taken nothing since the AXI reset. A
+write with only one of its two valids high is not yet offered. ``axi_bvalid``
+and ``axi_rvalid`` stay high until taken. A transfer completes within 8
+``axi_clk`` cycles. An AXI write and a counter update on one register in one
+cycle are resolved as section 5 gives.
 
 6. Resets
 =========

@@ -182,12 +182,15 @@ accesses) and the cascades from level 2.
 The walker issues its chain reads in even cycles and the cascade unit in odd
 cycles, so the two chains never meet, and each hops once every 2 cycles. A
 chain read takes its bank first. Writes are posted: each writer (command unit,
-cascade inserter, expiry stage) has a holding register for one pair of
-writes, and pairs enter a four-entry queue per bank, oldest pair first, so
-that two writes to one word keep their order. A read of a word that is still
-queued waits, and gives the next cycle of its bank to a write if one is
-queued. A bank whose queue holds three writes takes a write before any read,
-so the chains can never starve the writes.
+cascade inserter, expiry stage) has holding registers for two pairs of writes,
+and pairs enter a four-entry queue per bank in the order in which they were
+posted, kept in a queue of the writers of the waiting pairs, so that two
+writes to one word keep their order however long they wait. A read of a word
+that is still queued waits, and gives the next cycle of its bank to a write if
+one is queued. A bank whose queue holds three writes takes a write before any
+read, so the chains can never starve the writes. A read turned away by that
+rule is owed its bank: no new pair enters the bank's queue until the read is
+served or the queue is empty, so steady writes can never shut a chain out.
 
 Each level's bucket memory has one port, so the slot lock is held per level:
 an inserter holds its level for the read cycle and the write cycle, and the
@@ -214,18 +217,19 @@ inserter holds a level, so an insert placed again on a level that arms keep
 busy can wait 16 cycles more there.
 
 The expiry stage takes one timer a cycle from three queues of two entries,
-those of the walker, the cascade unit and the command path. The walker's
-goes first, since a walker request that finds its queue empty is served in
-the cycle it arrives (section 4.2), and the cascade unit's goes before the
-command path's. The walker and the cascade unit hand on timers in opposite
-phases, so together they can fill every cycle of the stage for as long as
-they have due timers. A full command queue whose first entry can leave
-therefore goes first, though never in two cycles running, and the command
-path is served within two cycles of filling its queue. The entry cannot
-leave only while it must be deferred and the deferral waits for its bank's
-write queue or for a drain of its waiting list that the walker has taken.
-The other queues go on in those cycles, and the walker's drain entry ends
-the wait, so the rule cannot lock the stage.
+those of the walker, the cascade unit and the command path. The walker's goes
+first, since a walker request that finds its queue empty is served in the
+cycle it arrives (section 4.2), and the cascade unit's goes before the command
+path's. The walker and the cascade unit hand on timers in opposite phases, so
+together they can fill every cycle of the stage for as long as they have due
+timers. A full command queue whose first entry can leave therefore goes first,
+though never in two cycles running, and the command path is served within two
+cycles of filling its queue. The entry cannot leave only while it must be
+deferred and the deferral waits for its bank's write queue or for a drain of
+its waiting list that the walker has taken. The other queues go on in those
+cycles, and the walker's drain entry ends the wait. The walker takes a drain
+only with its own queue empty and no hop in flight, so no entry of its own
+stands ahead of the drain entry, and the rule cannot lock the stage.
 
 3.2 Re-arm
 ----------
@@ -235,18 +239,18 @@ in flight, the cascade pipeline and the expiry stage empty, and the command
 unit then unlinks the node: it reads the node, its predecessor and its
 successor as needed, rewrites them, and updates the bucket copy or the list
 register that named the head. The node is then inserted as a new arm. The
-pause lasts a few cycles and never a whole list, so a re-arm does not wait
-for the mover to finish a list.
+pause lasts at most 68 cycles (section 4.1) and never a whole list, so a
+re-arm does not wait for the mover to finish a list.
 
-Commands and the mover therefore wait for each other only for a bounded
-number of cycles, whatever the length of the due lists. The command path
-waits at most a few cycles at each unit that it shares with the mover (the
-bank queues, the slot lock and the expiry stage), and at most one pause per
-re-arm, so every command is taken within the bound of the interface
-datasheet, section 3.1, while the mover drains any number of timers. The
-mover in turn gives up at most every other cycle of the expiry stage, and
-only to arms that expire at once, so the walker still hops once every 2
-cycles and the slot drain of section 4.3 is unchanged.
+Commands and the mover therefore wait for each other only for a bounded number
+of cycles, whatever the length of the due lists. The command path waits at
+each unit that it shares with the mover (the bank queues, the slot lock and
+the expiry stage) for at most the holds of section 4.1, and at most one pause
+per re-arm, so every command is taken within the bound of the interface
+datasheet, section 3.1, while the mover drains any number of timers. The mover
+in turn gives up at most every other cycle of the expiry stage, and only to
+arms that expire at once, so the walker still hops once every 2 cycles and a
+slot drains at most one cycle later (section 4.3).
 
 4. Pipelines and latency
 ========================
@@ -286,32 +290,52 @@ with the mover, as read from the RTL.
 =========================  ======  ==============================================
 Hold                       Cycles  Cause
 =========================  ======  ==============================================
-Write pair to bank queue   20      two older pairs ahead and its own, moves at
-                                   most about 6 cycles apart while a bank's
-                                   queue drains and a refused read is served
-Expiry stage entry         26      2 for the turn, and a deferral held 3 by a
-                                   drain in flight, 1 by an offer and 20 by its
+Write pair to bank queue   30      up to four older pairs of the other two
+                                   writers ahead and its own, moves at most
+                                   about 6 cycles apart while a bank's queue
+                                   drains and a refused read is served
+Expiry stage entry         36      2 for the turn, and a deferral held 3 by a
+                                   drain in flight, 1 by an offer and 30 by its
                                    write pair
 Slot lock                  4       a detach and a cascade reservation, 2 each
-Insert of an arm           55      a write pair, the slot lock, the bucket
-                                   write, one placement again (4) and an expiry
-                                   stage entry
-Pause for a re-arm         38      8 cycles of mover after the last pause and
-                                   up to 30 for the hop, the cascade pipeline
-                                   and the expiry stage to empty
-Unlink                     49      seven link accesses of about 3 cycles, a
-                                   queued write to the node (8) and a write pair
+Insert of an arm           75      a write pair before the lock is asked, the
+                                   slot lock, one placement again (4) and an
+                                   expiry stage entry when that placement finds
+                                   the timer due
+Pause for a re-arm         68      8 cycles of mover after the last pause, 12
+                                   for the hop in flight and the cascade
+                                   pipeline, and 48 for the expiry stage to
+                                   defer six entries, the first behind two
+                                   pairs of the cascade inserter
+Unlink                     35      seven link accesses of about 3 cycles, a
+                                   queued write to the node (8) and a write
+                                   pair while the mover is paused (6)
 =========================  ======  ==============================================
 
-An arm or cancel waits for the insert of the arm before it, its context
-write (5 cycles) and an expiry stage entry, 86 cycles in all. A re-arm adds
-its pause, its unlink and its arm (5), 173 cycles. The interface datasheet,
-section 3.1, rounds these up to 96 and 192 cycles. The terms are read from
-the RTL and not proven. Scratch stress runs outside the delivered testbench,
-with due lists of 600 timers and more, held credits, arms on one link bank,
-a lagging wheel and re-arms of walked timers, measured at most 12 cycles
-without re-arms and 51 with them. The testbench run ``command_wait``
-measures 5 cycles, and 4 with timers deferred.
+An arm or cancel waits for the insert of the arm before it, its context write
+(5 cycles) and an expiry stage entry, 116 cycles in all. A re-arm adds its
+pause and its unlink, 219 cycles. The interface datasheet, section 3.1, rounds
+these up to 128 and 224 cycles. The table counts one placement again, which
+holds while ``P`` keeps up with ``now``. While the wheel lags, ``P`` can step
+every few cycles over empty slots, and every step that meets an insert places
+it again, so the bounds are given only while ``LAGGING`` is low. The terms are
+read from the RTL and not proven. Scratch stress runs outside the delivered
+testbench, with due lists of 600 timers and more, held credits, arms on one
+link bank, a lagging wheel and streams of re-arms of walked and cascaded
+timers, measured waits at the port of at most 45 cycles. The testbench run
+``command_wait`` measures 5 cycles, and 4 with timers deferred.
+
+A taken command executes after at most the five commands ahead of it (in the
+ingress output register, stages A to C and execute). A cancel or re-arm taken
+256 cycles before its due tick must execute before the mover reaches its
+timer, a few cycles after the synchronized tick (section 4.2). By the table,
+five holds can add up to more than that, so the rule of the interface
+datasheet, section 3.3, rests on measurement and not on these terms. The
+stress runs measured at most 144 cycles from the taking edge of a cancel to
+its execution, and 172 for any command, and no cancel or re-arm taken 256 or
+more cycles ahead of its due tick let the old event leave in about 500
+directed cases behind full pipelines of re-arms and of arms that expire at
+once.
 
 4.2 First event
 ---------------
@@ -332,7 +356,10 @@ testbench measures 9.
 The walker hops once every 2 cycles, so the last event of a slot of 256
 timers is sampled 510 cycles after the first, 518 or 519 cycles after the
 synchronized tick, against the tick of 800. The cascade unit runs in the
-other phase and never delays it. The testbench measures 519.
+other phase and never delays it. An arm that expires at once during the
+drain can take a cycle of the expiry stage ahead of a walker request, which
+then waits one cycle, so the last event can come at 520 cycles. The
+testbench measures 519.
 
 5. Clocks, resets and modes
 ===========================

@@ -1019,11 +1019,6 @@ register file (9), and both are caught.
   in its first rounds, so it stays first in its entry of the bench. A scratch
   probe counted about one stale read in 150,000 to 300,000 cycles of that
   traffic, and other seeds fail on the RTL of 1.4 in 7 of 16 tries.
-* A command can wait behind the expiry stage for up to one cycle per timer
-  that the walker and the cascade unit hand on, about 4,100 cycles with no
-  deferral and more with deferrals and drains (datasheet, section 3.1), and a
-  cancel is judged by its edge after that wait (section 3.3). The expiry
-  stage serves the command path last, and this release does not change it.
 * Under arms in every cycle on one level, a cascade insert to that level is
   granted once in 18 cycles, so a rolled-over list of 256 timers takes about
   4,600 cycles and its timers can leave up to 4 ticks late (datasheet,
@@ -1035,7 +1030,7 @@ register file (9), and both are caught.
   a walk early.
 * Plan and datasheet figures that rest on scratch runs alone: the count of
   the cascade wait after a re-placement, the drain read of a parity
-  injection, the AXI reset by edge and the command wait with deferrals.
+  injection and the AXI reset by edge.
 * The bench keeps ``POSITION`` readings across a core reset, so a later check
   can judge a timer against a reading from before the reset; no delivered run
   meets it.
