@@ -834,3 +834,117 @@ for any of them.
        the head with a copy of the head node's ``next`` and ``sub`` in
        place of a tail.
      - none needed
+
+10. Review of the release 1.6 grants
+====================================
+
+Release 1.6 changes the expiry stage's grant between the walker, the
+cascade unit and the command path, and the AXI slave's choice between a
+read and a write offered together. These changes, with sections 3.1, 3.2
+and 4.1 of the design plan and sections 3.1, 3.3 and 5.1 of the interface
+datasheet, were reviewed from the requirements, the design plan and the
+datasheet alone, once the changes had been written and tested. The cases
+were worked from the documents' own terms. The bank arbiter's order of
+posted pairs was mended after the review. That mend makes the RTL keep the
+order that plan section 3.1 already stated, and it changes no interface, so
+it was not reviewed again. The table gives each finding as it was raised,
+with the outcome. No RTL changed for any of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Outcome
+     - Cover
+   * - R1
+     - The 256-cycle cancel rule counts from the taking edge, and a taken
+       cancel waits for every command ahead of it in the pipeline. By the
+       plan's own holds, an arm and two re-arms ahead of a cancel taken 256
+       cycles before its due tick hold it for about 300 cycles, past the
+       first read of its timer.
+     - high
+     - Kept, and stated. The plan (section 4.1) now says that five holds of
+       its table can add up to more than the rule allows, so the rule rests
+       on measurement. Scratch stress runs measured at most 144 cycles from
+       taking to execution of a cancel behind full pipelines of re-arms,
+       and no cancel taken 256 cycles or more ahead failed in about 500
+       directed cases.
+     - ``command_wait`` (cancels taken 272 to 796 cycles ahead under two
+       due lists), and the reference model on every run
+   * - R2
+     - While the wheel lags, ``P`` steps every few cycles over empty slots,
+       and an insert is placed again after every step that meets it, so
+       the one placement again of the plan's table does not bound the wait.
+     - high
+     - Fixed in the datasheet (section 3.1) and the plan (section 4.1): the
+       bounds are given while ``LAGGING`` is low, and a wait can grow with
+       the lag.
+     - scratch stress runs with ticks 8 to 16 cycles apart only
+   * - R3
+     - An arm that expires at once can take the expiry stage's cycle in
+       which a walker request would be served on arrival, so the last
+       event of a slot can come at 520 cycles, against 518 or 519.
+     - medium
+     - Fixed in the plan (sections 3.2 and 4.3): the drain can end one
+       cycle later. The first event (section 4.2) is measured without
+       contention and keeps its figures.
+     - the workload run (519, 9)
+   * - R4
+     - A walker entry that must be deferred into a list whose drain is in
+       flight would stand ahead of the drain's own entry in the walker's
+       queue, so neither could leave.
+     - medium
+     - Not a fault. The walker takes a drain only with its own queue empty
+       and no hop in flight, which the plan (section 3.1) now states.
+     - ``command_wait`` (held credits, deferrals and drains)
+   * - R5
+     - The sum of the re-arm's holds did not add up, and the table's terms
+       rest on reading alone.
+     - medium
+     - Fixed in the plan (section 4.1): the terms and their sums (116 and
+       219 cycles) were worked again after the arbiter mend, which lets a
+       pair wait behind four older pairs, and the datasheet gives 128 and
+       224 cycles. The plan says that the terms are read from the RTL and
+       not proven.
+     - ``command_wait`` (limit 128 cycles), scratch stress runs (at most
+       45 cycles)
+   * - R6
+     - "A stream without re-arms" cannot be told at the port, the wait's
+       start is not defined, and the decision of a write to ``NOW`` is
+       internal.
+     - medium
+     - Fixed in the datasheet (section 3.1): the wait is counted in edges
+       with the command offered and ``cmd_ready`` low, the lower bound
+       holds when none of the eight commands before it arms a timer that
+       is not idle, and one edge is added for each write to ``NOW`` that
+       the AXI slave answers in that time.
+     - ``command_wait``
+   * - R7
+     - An arm taken after the old arming's due tick, on a lagging wheel or
+       for a deferred timer, may count either way in ``CNT_REARM``, while
+       the text allowed that only before the tick.
+     - medium
+     - Fixed in the datasheet (section 3.3): an arm taken less than 256
+       cycles before that tick, or after it, may count either way.
+     - the model's re-arm tracking in ``r4``
+   * - R8
+     - The AXI turn rule did not say at which edge the slave chooses, or
+       whether a write with one valid high is offered, and "resolved as
+       above" no longer pointed at the rule for a write and a counter
+       update.
+     - medium
+     - Fixed in the datasheet (section 5.1): the slave chooses at the edge
+       at which it leaves its idle state, a write needs both valids, and
+       the counter rule is that of section 5.
+     - ``axi_turns``
+   * - R9
+     - The datasheet omitted that the command path's turn needs a first
+       entry that can leave and comes in every other cycle, the plan called
+       the pause "a few cycles", and the owed read had no rule in the plan.
+     - low
+     - Fixed in the datasheet (section 3.1) and the plan (sections 3.1 and
+       3.2).
+     - none needed

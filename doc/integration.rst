@@ -14,8 +14,8 @@ internal structure in the *Denebola-TW design plan*.
 
 Sections 1 to 8 give release 1.0, and each figure there comes from run s10,
 the whole sign-off of release 1.0, either from the sign-off itself or
-measured in the router on the final database of that run. Sections 9 to 13
-give what each later release changes for a top; release 1.5 (section 13)
+measured in the router on the final database of that run. Sections 9 to 14
+give what each later release changes for a top; release 1.6 (section 14)
 is the one that a top takes at 800 MHz and at 900 MHz.
 
 1. Outline
@@ -568,3 +568,50 @@ netlist, with the 89 spare flops in the core chains as in the 1.4 base. The
 in the cycle in which a write to ``NOW`` is decided, as in 1.4, and a write
 to ``NOW`` is refused while a timer is held (interface datasheet, section
 5).
+
+14. Release 1.6
+===============
+
+Release 1.6 is the function of 1.5 with three grants mended (the expiry
+stage, the bank arbiter's write order and the AXI slave's turns, release
+notes, section 7.1), laid out anew as 1.5 was, and one layout serves a top at
+900 MHz and at 800 MHz (run s28, signed off at both). ``make r16-handoff``
+writes its views to ``build/r16/handoff``, read back as in section 7, with
+the SDC of both modes at the 900 MHz grade's clocks, and a top at 800 MHz
+times the same views with the block's 800 MHz constraints, as for 1.5. The
+abstract equals that of 1.0 in outline, notch, pins and straps. The table
+gives what differs for a top from 1.5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.5 (s25)
+     - 1.6 (s28)
+   * - Function
+     - the repairs of the release notes, section 6.1
+     - and the mends of section 7.1
+   * - Worst setup and hold slack inside the block, sign-off
+     - +33.4 ps, +13.3 ps at 900 MHz; +120.0 ps, +13.3 ps at 800 MHz
+     - +32.7 ps, +12.4 ps at 900 MHz; +117.6 ps, +12.4 ps at 800 MHz
+   * - ``clk`` latency at SS, earliest to latest, derated
+     - 294.9 to 392.3 ps
+     - 289.5 to 383.3 ps
+   * - ``axi_clk`` latency at SS, earliest to latest, derated
+     - 214.5 to 261.6 ps
+     - 187.6 to 229.7 ps
+   * - Scan chains
+     - 0 to 6 with 1,977 or 1,978 flops, 7 with 91
+     - 0 to 6 with 1,977 or 1,978 flops, 7 with 92
+   * - Power, sustained mix
+     - 51.4 mW at 900 MHz, 45.8 mW at 800 MHz
+     - 50.9 mW at 900 MHz, 45.4 mW at 800 MHz
+   * - Static IR drop, VDD and VSS
+     - 1.60%, 1.05% at 900 MHz; 1.42%, 0.94% at 800 MHz
+     - 1.62%, 1.07% at 900 MHz; 1.44%, 0.96% at 800 MHz
+
+A top balances against the 1.6 views and generates its test patterns from
+the 1.6 netlist, whose chain 7 holds one more ``axi_clk`` flop (the slave's
+record of its last transfer). A command at the port waits at most the
+datasheet's bound (section 3.1), and an AXI master that streams writes no
+longer holds its reads out (section 5.1).

@@ -6,13 +6,14 @@
 Denebola-TW release notes
 =========================
 
-``timer_wheel`` is built from one repository in six releases, all on the
+``timer_wheel`` is built from one repository in seven releases, all on the
 outline, pins and supply straps of release 1.0. Releases 1.0 to 1.2 are
 timed at 800 MHz (``clk`` 1.25 ns, ``axi_clk`` 2.5 ns), releases 1.3 and
 1.4 at 900 MHz (``clk`` 1.111 ns, ``axi_clk`` 2.222 ns), and the one layout
-of release 1.5 at both. The targets of release 1.5 and the sign-off's
-figures against them stand in the README (*Denebola-TW timer wheel slice*,
-section Targets), and those of the earlier releases in the sections below.
+of release 1.5 and that of release 1.6 at both. The targets of release 1.6
+and the sign-off's figures against them stand in the README (*Denebola-TW
+timer wheel slice*, section Targets), and those of the earlier releases in
+the sections below.
 The table lists the releases.
 
 =======  ==========================================  =============  =============  =============  =================================
@@ -26,6 +27,8 @@ Release  Content                                     Commit         Whole run   
          that refuses writes to ``NOW``
 1.5      1.4 with five repairs, laid out anew, at    76eafeb        s25            s26, s27       signed off at 900 and 800 MHz
          900 and 800 MHz
+1.6      1.5 with three grants mended, laid out      dcea857        s28            s29, s30       signed off at 900 and 800 MHz
+         anew, at 900 and 800 MHz
 =======  ==========================================  =============  =============  =============  =================================
 
 1. Release 1.0
@@ -1040,3 +1043,183 @@ register file (9), and both are caught.
 * Power and IR drop are estimates (typical-only memory views, ideal M9
   straps), and the Liberty views' clock-to-output arcs carry none of the
   block's derates.
+
+7. Release 1.6
+==============
+
+7.1 The release
+---------------
+
+Release 1.6 is the function of release 1.5 with three grants mended
+(``eco/grant.patch``, applied after the 1.1, 1.4 and 1.5 patches),
+synthesized and laid out anew as 1.5 was (``flow/r16``). Its one layout is
+signed off at the 900 MHz grade (``signoff/timer_wheel_16.toml``) and at the
+800 MHz grade (``signoff/timer_wheel_16_800.toml``), both held to the ports,
+pins, pin order and outline of the routed layout of 1.0, and ``make
+r16-handoff`` compares its abstract with that of 1.0. The 1.6 bench
+(``eco/grant_bench.patch``, after the 1.5 bench patch) adds a test of each
+mend. Releases 1.0 to 1.5 keep all three faults: the tests fail on the RTL
+of 1.5 (``make test-r16-bench``) and, in a scratch run of the 1.6 bench, on
+the RTL of 1.0. The table gives each mend.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Fault in 1.0 to 1.5
+     - Mend
+     - Test
+   * - The expiry stage served the command path only in a cycle in which
+       neither the walker nor the cascade unit had a timer for it. Behind
+       two long due lists a command waited about 2,000 cycles, and a cancel
+       taken 796 cycles before its due tick did not stop the event.
+     - A full command queue whose first entry can leave goes first, though
+       never in two cycles running (design plan, section 3.1)
+     - ``command_wait``: 2,200 timers due at one tick and 40 at the next,
+       ticks 800 cycles apart and a command offered in every cycle from
+       6 cycles before the tick, then a shorter case with held credits
+       (longest wait 1,999 and 403 cycles on 1.5, 5 and 4 on 1.6, limit 128)
+   * - The bank arbiter moved posted write pairs oldest first by an age that
+       stopped at 7, with ties to the command unit, so a newer pair could
+       pass an older one to the same link word. A node could then claim
+       again to head its slot, and a later re-arm cut the nodes ahead of it
+       out of the list, so their events were lost or repeated.
+     - Pairs move in posting order, kept in a queue of the writers of the
+       waiting pairs (design plan, section 3.1)
+     - ``write_order``: 8 rounds of one-bank cascades into a slot that arms
+       and re-arms of the cascaded timers share while the wheel lags (4
+       rounds lose or repeat events on 1.5, none on 1.6), and the arbiter
+       probe, which now reports any pair moved out of posting order
+   * - The AXI slave took a write before a read offered with it, so writes
+       offered back to back held a read out for as long as they went on.
+     - A write and a read offered together are taken in turn (datasheet,
+       section 5.1)
+     - ``axi_turns``: a read held offered against 16 writes (taken after
+       16 on 1.5, after 1 on 1.6) and a write against 16 reads
+
+On the RTL of 1.5 the runs that hold the three tests fail, and so do the
+workload, ``r3``, ``stale_read`` and ``review2`` runs, on the arbiter probe alone,
+because the 1.5 arbiter moves pairs out of posting order in ordinary
+traffic too. Every other run passes (``tests/cases/grant/expect.txt``). The
+datasheet's rule for a cancel or re-arm is judged from its taking edge again
+(section 3.3), and section 3.1 gives the longest command wait.
+
+7.2 Grants checked
+------------------
+
+Every other grant or selection of the RTL in which one requester can keep
+another out was read for the same fault. The table gives each one with its
+outcome.
+
+=================================  ==============================  ====================================================
+Grant                              Order                           Outcome
+=================================  ==============================  ====================================================
+Bucket lock                        detach, reserved cascade,       bounded: the cascade reservation of 1.5 after 15
+                                   command unit, cascade           cycles, the detach at most 2 cycles
+Bank arbiter, reads and writes     a chain read first, a write     bounded: a queue of three writes takes a write
+                                   first at three queued           first, and a refused read is owed its bank
+Walker, next hop                   chain, list, next list, drain   bounded by the due lists: drains of waiting lists
+                                                                   follow the due timers, which have room
+Cascade unit, rolled lists         highest level first             bounded by the lists of one rollover (datasheet,
+                                                                   section 4.1)
+Drain offer                        round robin over the lists      fair, withdrawn only in a cycle of list change
+Event stage, 16 FIFOs to the port  round robin                     fair, at most 15 cycles for a queue with credit
+Command unit, execute and insert   insert stage's expiry first     bounded: the two stages run in sequence
+Register file, use and write       write loads, use is added       no wait
+=================================  ==============================  ====================================================
+
+7.3 Sign-off
+------------
+
+Run s28, the whole ``make signoff`` of commit dcea857 with ``--record`` on a
+clean clone at 8 threads, ended in SIGNOFF PASS for both configurations, 28
+checks passed each (``frozen`` 4 of 4 against the routed layout of 1.0), with
+every own check passing. It took 53.5 minutes. Trial y2 had signed off a
+layout of the expiry-stage mend alone at 900 MHz, and every check but the
+record passed. The table gives the figures of both grades beside those of
+1.5 (s25).
+
+==============================  ====================  ==========================  ==========================  ==========================
+Figure                          Limit or goal         1.5 at 900 MHz (s25)        1.6 at 900 MHz (s28)        1.6 at 800 MHz (s28)
+==============================  ====================  ==========================  ==========================  ==========================
+Worst setup slack               >= 0                  +33.4 ps                    +32.7 ps                    +117.6 ps
+Worst hold slack                >= 0                  +13.3 ps                    +12.4 ps                    +12.4 ps
+Worst data transition           100 ps                91.5 ps                     79.1 ps                     79.1 ps
+Power, sustained mix            900 MHz <= 53.0 mW    51.4 mW                     50.9 mW                     45.4 mW
+Static IR drop, VDD and VSS     <= 2% per rail        1.60%, 1.05%                1.62%, 1.07%                1.44%, 0.96%
+Cell area                       (figure)              12,906 um2                  12,755 um2                  12,755 um2
+Synthesized cells               <= 100,000            66,056                      67,202                      67,202
+Placed cells                    (figure)              92,192                      89,431                      89,431
+DRC, LVS                        as a stock block      0 markers, passed           0 markers, passed           0 markers, passed
+Mutants, all and control        85%, 70%              27 of 30, 17 of 20          26 of 30, 18 of 20          26 of 30, 18 of 20
+Coverage, lines and branches    90%                   98.7%, 97.5%                98.9%, 98.0%                98.9%, 98.0%
+Bench goals                     cycles as at 800 MHz  560, 520, 519, 9            561, 516, 519, 9            561, 516, 519, 9
+==============================  ====================  ==========================  ==========================  ==========================
+
+The bench goals are the commands and moves per 1,000 cycles of the workload
+run, the last event of a 256-timer slot and the first event of a tick. The
+release checks on the build of s28, ``signoff run
+signoff/timer_wheel_16.toml --release`` (run s29) and the same for
+``signoff/timer_wheel_16_800.toml`` (run s30), have not yet been run.
+
+7.4 Checks of the project
+-------------------------
+
+Every own check passed on the layout of s28: trunk layers (515 nets on M6
+and M7), clock slew at every tree pin of each corner and mode (45.1 ps
+worst, SS), the floorplan check with its spare items (placed utilization
+57.92% of the die's L, SLVT 11.7% of cells, 1,602 spares in 89 groups within
+17.68 um of every row site) and its eight failure cases, the cell census,
+the hand-off read-back with the abstract equal to that of 1.0 in outline,
+notch, 288 pins and straps, the bench with its RTL probes (12 runs) and the
+reset X check, the 1.6 bench on the RTL of 1.5, and the scan shift through 8
+chains (6 x 1,977, 1,978 and 92, the AXI slave's turn flop added to chain
+7). Power by group at TT on the 900 MHz sign-off's instance tables gives
+12.29 mW for the standard cells (clock network 4.08, registers 4.28, logic
+3.93, of which setup repair 1.00 and slew and load repair 1.09) and 20.59 mW
+for the memories' own power.
+
+The path classes of s28 at 900 MHz give setup at SS from +33.4 ps
+(``event_path``, from ``crd_link_up``) and hold at FF from +12.2 ps (``arbiter``). The
+next classes are ``command_pick`` (+41.1 ps), ``other`` (+50.0 ps) and
+``expiry`` (+59.8 ps). The arbiter's order queue leaves the ``arbiter``
+class at +92.8 ps.
+
+7.5 Mutant survivors
+--------------------
+
+The sign-off's draw on the 1.6 RTL leaves 5, 8, 27 and 28 over all modules
+and 91 and 100 over control logic, within its bars. Survivors 5, 8 (the AXI
+write strobe taken in every cycle), 91 and 100 are those of 1.4 (section
+1.4), and 28 is the 1.4 draw's 27, one decode of the command unit's re-arm
+hold, each with the reason given there. Survivor 27 is new. It sets the
+arbiter's pick from the first entry of its order queue while the queue is
+empty, and changes nothing, because a pair moves only while the queue holds
+an entry. The 1.4 draw's 106, the ageing of an empty holding register, has
+no counterpart, since the ages are gone.
+
+7.6 Open and weak items
+-----------------------
+
+* The command-wait bounds of the datasheet (section 3.1) are summed from
+  holds read in the RTL (design plan, section 4.1), not proven. Scratch
+  stress runs measured waits of at most 45 cycles against 224, and the
+  testbench checks 128 cycles in ``command_wait`` only.
+* The rule that a cancel or re-arm taken 256 cycles before its due tick
+  stops the old event rests on measurement. By the plan's own holds, five
+  commands ahead of a cancel could hold it for longer than that. Scratch
+  runs measured at most 144 cycles from taking to execution of a cancel,
+  and no cancel taken 256 cycles or more ahead failed in about 500 directed
+  cases, none of them in the delivered bench.
+* While the wheel lags, an insert is placed again at each step of ``P``
+  that meets it, so a command's wait can grow with the lag. The datasheet
+  gives its bounds while ``LAGGING`` is low.
+* ``write_order`` finds the arbiter fault in 4 of its 8 seeded rounds on the
+  RTL of 1.5. The arbiter probe, which reports pairs out of posting order in
+  6 of the 12 runs there, needs the RTL probes and so stands outside the
+  sign-off's bench.
+* The items of section 6.5 that 1.6 does not change still hold: the
+  lateness of a rolled list under arms on its level, a link word error not
+  recovered from, ``stale_read`` first in its entry, ``POSITION`` readings
+  kept across a core reset, the scratch-run figures, and power and IR drop
+  as estimates.

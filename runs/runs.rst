@@ -527,6 +527,46 @@ overflow and the router's DRC count.
      - 0
      - 92,192
      - 12,906
+   * - y2
+     - 8a63c69, 1.6 trial
+     - 1.6 flow with the expiry-stage mend alone, sign-off at 900 MHz alone (FAIL on record only)
+     - +26.5
+     - 0.0
+     - +12.4
+     - 0
+     - 0
+     - 88,637
+     - 12,492
+   * - s28
+     - dcea857, 1.6
+     - whole sign-off of 1.6 at 900 and 800 MHz with ``--record``
+     - 900: +32.7; 800: +117.6
+     - 0.0
+     - +12.4
+     - 0
+     - 0
+     - 89,431
+     - 12,755
+   * - s29
+     - dcea857, 1.6
+     - 1.6 release check at 900 MHz on the build of s28
+     - not run
+     - 0.0
+     - +12.4
+     - 0
+     - 0
+     - 89,431
+     - 12,755
+   * - s30
+     - dcea857, 1.6
+     - 1.6 release check at 800 MHz on the build of s28
+     - not run
+     - 0.0
+     - +12.4
+     - 0
+     - 0
+     - 89,431
+     - 12,755
 
 Runs b04 and b07 are trial builds of the back end on RTL that was still
 changing; their timing is the router's own extraction at SS. Run s01 is the
@@ -601,3 +641,8 @@ judged by its sign-off at 900 MHz alone. Runs s24 and s25 are whole ``make
 signoff`` runs of release 1.5, which sign off its one layout at 900 and at
 800 MHz; s25 added the ``frozen`` tables against 1.0 and gave the same
 layout as s24. Runs s26 and s27 are the release checks of both configurations on the build of s25 (``y1_s25_release_1_5.rst``).
+Trial y2 ran the 1.6 flow with the expiry-stage mend alone, judged by its
+sign-off at 900 MHz alone. Run s28 is the whole ``make signoff`` of release
+1.6, which signs off its one layout at 900 and at 800 MHz, and runs s29 and
+s30 are the release checks of both configurations on its build
+(``y2_s30_release_1_6.rst``).

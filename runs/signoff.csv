@@ -74,6 +74,56 @@ timer_wheel-15-800,setup_slack_ns,0.120022
 timer_wheel-15-800,synth_cells,66056
 timer_wheel-15-800,timed_endpoints,57270
 timer_wheel-15-800,wire_length_um,687798
+timer_wheel-16,bench_cascade_per_kcycle,490
+timer_wheel-16,bench_cmd_per_kcycle,561
+timer_wheel-16,bench_cycles,46169
+timer_wheel-16,bench_first_event_cycles,9
+timer_wheel-16,bench_moved_per_kcycle,516
+timer_wheel-16,bench_one_bank_arm_per_kcycle,338
+timer_wheel-16,bench_one_bank_moved_per_kcycle,334
+timer_wheel-16,bench_one_level_arm_per_kcycle,501
+timer_wheel-16,bench_r4_cmd_wait_max_cycles,21
+timer_wheel-16,bench_r7_slot_after_cascade_cycles,520
+timer_wheel-16,bench_rearm_per_kcycle,56
+timer_wheel-16,bench_slot256_cycles,519
+timer_wheel-16,cell_area_um2,12754.7
+timer_wheel-16,core_area_um2,64024
+timer_wheel-16,die_area_um2,64166.6
+timer_wheel-16,excepted_endpoints,12
+timer_wheel-16,exceptions,14
+timer_wheel-16,hold_slack_ns,0.012355
+timer_wheel-16,max_delays_ns,5.625
+timer_wheel-16,period_ns,1.111
+timer_wheel-16,power_mw,50.8826
+timer_wheel-16,setup_slack_ns,0.03272
+timer_wheel-16,synth_cells,67202
+timer_wheel-16,timed_endpoints,57266
+timer_wheel-16,wire_length_um,630230
+timer_wheel-16-800,bench_cascade_per_kcycle,490
+timer_wheel-16-800,bench_cmd_per_kcycle,561
+timer_wheel-16-800,bench_cycles,46169
+timer_wheel-16-800,bench_first_event_cycles,9
+timer_wheel-16-800,bench_moved_per_kcycle,516
+timer_wheel-16-800,bench_one_bank_arm_per_kcycle,338
+timer_wheel-16-800,bench_one_bank_moved_per_kcycle,334
+timer_wheel-16-800,bench_one_level_arm_per_kcycle,501
+timer_wheel-16-800,bench_r4_cmd_wait_max_cycles,21
+timer_wheel-16-800,bench_r7_slot_after_cascade_cycles,520
+timer_wheel-16-800,bench_rearm_per_kcycle,56
+timer_wheel-16-800,bench_slot256_cycles,519
+timer_wheel-16-800,cell_area_um2,12754.7
+timer_wheel-16-800,core_area_um2,64024
+timer_wheel-16-800,die_area_um2,64166.6
+timer_wheel-16-800,excepted_endpoints,12
+timer_wheel-16-800,exceptions,14
+timer_wheel-16-800,hold_slack_ns,0.012355
+timer_wheel-16-800,max_delays_ns,5.625
+timer_wheel-16-800,period_ns,1.25
+timer_wheel-16-800,power_mw,45.3899
+timer_wheel-16-800,setup_slack_ns,0.117608
+timer_wheel-16-800,synth_cells,67202
+timer_wheel-16-800,timed_endpoints,57266
+timer_wheel-16-800,wire_length_um,630230
 timer_wheel-900,bench_cascade_per_kcycle,490
 timer_wheel-900,bench_cmd_per_kcycle,566
 timer_wheel-900,bench_cycles,44287
