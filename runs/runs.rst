@@ -550,7 +550,7 @@ overflow and the router's DRC count.
    * - s29
      - dcea857, 1.6
      - 1.6 release check at 900 MHz on the build of s28
-     - not run
+     - +32.7
      - 0.0
      - +12.4
      - 0
@@ -560,7 +560,7 @@ overflow and the router's DRC count.
    * - s30
      - dcea857, 1.6
      - 1.6 release check at 800 MHz on the build of s28
-     - not run
+     - +117.6
      - 0.0
      - +12.4
      - 0

@@ -84,7 +84,15 @@ beside it. Its ``--record`` wrote the rows of both configurations into
 
 Runs s29 and s30 are ``signoff run CONFIG --release`` on the build of s28,
 for ``signoff/timer_wheel_16.toml`` and ``signoff/timer_wheel_16_800.toml``,
-each with its own output folder. They have not yet been run.
+each with its own output folder. Both compared their figures with the rows
+that s28 recorded and passed with nothing open::
+
+    PASS  record       27 of 27 items passed, 0 s
+    SIGNOFF PASS timer_wheel-16: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    PASS  record       27 of 27 items passed, 0 s
+    SIGNOFF PASS timer_wheel-16-800: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+Run s29 took 24.0 minutes and s30 25.1.
 
 5. Figures
 ==========
