@@ -477,6 +477,16 @@ overflow and the router's DRC count.
      - n/a
      - 92,573
      - 12,944
+   * - x6
+     - 96a7c1b, 1.4
+     - 1.4 rebuilt, the sign-off's equivalence alone, tried again (OPEN on the tool row)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 92,573
+     - 12,944
    * - y1
      - ec9b5f8, 1.5 trial
      - 1.5 flow with four repairs and the 1.4 bench, sign-off at 900 MHz alone (FAIL on record only)
@@ -636,7 +646,8 @@ Trials m1 to m5 ran the release 1.4 metal-only ECO on a trial build of the
 base and of release 1.4, each run alone and not recorded, and run x4 a
 first release check of 1.4 on the build of x3 (``x2_x3_release_1_4.rst``).
 Run x5 rebuilt both 1.4 layouts and ran the sign-off's equivalence on the
-ECO alone, to try its tool row again (``x2_x3_release_1_4.rst``). Trial y1 ran the 1.5 flow with four of its five repairs and the 1.4 bench,
+ECO alone, to try its tool row again, and run x6 repeated it during the work
+on release 1.6 (``x2_x3_release_1_4.rst``). Trial y1 ran the 1.5 flow with four of its five repairs and the 1.4 bench,
 judged by its sign-off at 900 MHz alone. Runs s24 and s25 are whole ``make
 signoff`` runs of release 1.5, which sign off its one layout at 900 and at
 800 MHz; s25 added the ``frozen`` tables against 1.0 and gave the same

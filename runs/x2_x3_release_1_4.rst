@@ -119,3 +119,9 @@ states undecided::
 
 The row stays in ``signoff/pending``. Release 1.5 synthesizes the parity
 count afresh, and its equivalence passes (runs s24 and s25).
+
+Run x6 tried it once more in the same way, with the sign-off at version
+1.6d: the rebuilt layouts gave the same final DEFs, and the equivalence
+(56 s) again left ``count_pulse[10]`` and ``ctx_error_pulse`` undecided, so
+the row stays. Release 1.6 synthesizes afresh as 1.5 did, and its
+equivalence passes (run s28).
